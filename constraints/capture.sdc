@@ -20,4 +20,6 @@ set_case_analysis 0 [get_ports {link_clk spi_sclk}]
 source $constraints/test.tcl
 source $constraints/variation.tcl
 source $constraints/pads.tcl
+source $constraints/tester_ports.tcl
 source $constraints/asynchronous.tcl
+source $constraints/scan_data.tcl

@@ -8,13 +8,3 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # FORWARDED CLOCK
 # ro_clk_fwd still drives the core clock out on ro_clk in test. No port is timed against it.
 create_generated_clock -name ro_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 -invert [get_ports ro_clk]
-
-# TESTER INPUTS
-set tester_inputs [get_ports {link_data* link_frame* trigger ts_reset spi_mosi spi_cs_n}]
-set_input_delay -clock core_clk -max 10.0 $tester_inputs
-set_input_delay -clock core_clk -min 2.0 $tester_inputs
-
-# TESTER OUTPUTS
-set tester_outputs [get_ports {ro_data* ro_valid spi_miso}]
-set_output_delay -clock core_clk -max 10.0 $tester_outputs
-set_output_delay -clock core_clk -min 0.0 $tester_outputs

@@ -5,6 +5,48 @@ load_stage spares
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_root [[[$block findInst pad_core_clk] findITerm p2c] getNet]
+
+# TEST CLOCK MUXES AT THE CORE CLOCK PAD
+# In the test modes core_clk reaches the link and SPI trees through their
+# muxes. Taken from a leaf of the core tree, as in run 15, the link registers
+# came 1.75 ns after the core registers (port skew and 97 hold misses in shift
+# and capture). Each mux now sits beside the core clock pad and, once the
+# trees are built, takes core_clk from the pad itself, so that a test-mode
+# path runs pad, mux and its own tree, as the core registers run pad and tree.
+set pad_pin [[[$block findInst pad_core_clk] findITerm p2c] getBBox]
+set core [$block getCoreArea]
+set mux_x [expr { ([$pad_pin xMin] + [$pad_pin xMax]) / 2 }]
+set mux_y [expr { [$core yMin] + 4 * 3780 }]
+set clock_muxes {}
+foreach name {link_clk_mux.mux_cell spi_clk_mux.mux_cell} {
+  set mux [$block findInst $name]
+  if { $mux eq "NULL" } { error "no clock mux $name" }
+  $mux setLocation $mux_x $mux_y
+  $mux setPlacementStatus PLACED
+  lappend clock_muxes $mux
+  incr mux_x [expr { 20 * $dbu }]
+}
+detailed_placement
+foreach mux $clock_muxes {
+  puts "clock mux [$mux getName] at [lmap value [$mux getLocation] { expr { double($value) / $dbu } }]"
+}
+
+# SPARE FLOPS OFF THE TREE
+# The tree builder hung the lone spare flops on its trunk nets, where they saw
+# 804 ps of clock slew (run 15). They leave the clock while the trees are built
+# and join a nearby leaf net afterwards.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_\d+_flop$} [$inst getName]] } {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+puts "spare flops taken off the clock: [llength $spare_flops]"
+
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
 # 8 sinks and the trunks are buffered every 100 um. In func mode the test muxes
@@ -14,6 +56,57 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
   -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# TEST CLOCK MUXES TO THE PAD
+foreach mux $clock_muxes {
+  set pin [$mux findITerm A1]
+  set old_net [[$pin getNet] getName]
+  $pin disconnect
+  $pin connect $core_root
+  puts "[$mux getName]/A1 moved from $old_net to [$core_root getName]"
+}
+
+# SPARE FLOPS ONTO LEAF NETS
+# Each joins the nearest leaf net of the core register tree that has fewer
+# than 8 sinks, counted from the net's driver.
+set leaves {}
+foreach net [$block getNets] {
+  if { ![string match clknet_leaf_*core_clk_regs [$net getName]] } { continue }
+  set driver NULL
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] } else { incr sinks }
+  }
+  if { $driver ne "NULL" && $sinks < 8 } {
+    lassign [$driver getLocation] x y
+    dict set leaves [$net getName] [list $net $x $y $sinks]
+  }
+}
+set farthest 0
+foreach flop $spare_flops {
+  lassign [$flop getLocation] fx fy
+  set best {}
+  set best_distance inf
+  dict for {name leaf} $leaves {
+    lassign $leaf net x y sinks
+    set distance [expr { abs($x - $fx) + abs($y - $fy) }]
+    if { $distance < $best_distance } {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if { $best eq {} } { error "no leaf net with room for [$flop getName]" }
+  lassign [dict get $leaves $best] net x y sinks
+  [$flop findITerm CLK] connect $net
+  incr sinks
+  if { $sinks >= 8 } {
+    dict unset leaves $best
+  } else {
+    dict set leaves $best [list $net $x $y $sinks]
+  }
+  set farthest [expr { max($farthest, $best_distance) }]
+}
+puts "spare flops on leaf nets: [llength $spare_flops], farthest [expr { double($farthest) / $dbu }] um from its leaf driver"
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC drops its estimate of the ro_clk forwarding latency once the tree

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage held
 set_propagated_clock [all_clocks]
 set_repair_exceptions
 

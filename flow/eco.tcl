@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 
 # TIMING ON THE ROUTED DATABASE
 # Extraction drops the router's patches (Metal2 to Metal4 minimum area), so
-# without a repair round the database is written before it.
-set repair [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) }]
+# without a repair round (ECO_REPAIR=0) the database is written before it.
+set repair [expr { ![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) }]
 if { !$repair } {
   save_stage eco
 }
@@ -21,19 +21,28 @@ read_extraction routed
 report_stage_timing eco_before
 
 # REPAIR ROUND
-# The round chases the worst endpoints only (no TNS sweep), because each
-# round costs a detailed route.
+# Slew, capacitance and fanout are repaired on the extracted loads, then the
+# worst setup endpoints (no TNS sweep, because each round costs a detailed
+# route) and hold.
 # Only new and resized cells may move: every other cell is locked around the
 # legalizer. Nets whose pins changed lose their wires and are routed again.
-# It runs only when ECO_REPAIR is 1: the resizer stops with RSZ-0074 on nets
-# that have no global route in a database read back from disk.
+# The resizer stops with RSZ-0074 on a net that has no global route, as in a
+# database read back from disk, so the route stage's guides are read first.
 if { $repair } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  read_guides $build/grt.guide
   global_route -start_incremental
+  sta::redirect_file_begin $build/reports/eco_electrical_before.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  repair_design
   repair_timing -setup -setup_margin 0.02 -repair_tns 0 -max_passes 20
   repair_timing -hold -hold_margin 0.03
 
@@ -80,4 +89,7 @@ if { $repair } {
   save_stage eco
   read_extraction eco
   report_stage_timing eco
+  sta::redirect_file_begin $build/reports/eco_electrical.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
 }

@@ -167,6 +167,31 @@ global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} \
   [concat $pads_west $pads_north $pads_east $pads_south]
+
+# The bond pad placement makes each chip terminal on the bond pad's top metal.
+# Signals end on Metal5, which the bond pad carries over its whole square too,
+# so each terminal is drawn again there.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getName] ne "TopMetal2" } { continue }
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if { [llength $boxes] == 0 } { continue }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus $status
+    incr moved
+  }
+}
+puts "terminals moved to Metal5: $moved"
 remove_io_rows
 
 # KEEP-OUT

@@ -12,7 +12,7 @@ export THREADS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: synth floorplan macros pdn place check-floorplan check-floorplan-fault FORCE
-.PHONY: spares cts decap route eco final readout-margins
+.PHONY: spares cts held decap route eco final readout-margins
 .PHONY: check-layout check-utilization check-decap check-spares check-layout-fault
 .PHONY: scan scan-check scan-check-fault
 
@@ -24,6 +24,7 @@ place: $(BUILD)/placed.odb
 scan: $(BUILD)/scanned.odb
 spares: $(BUILD)/spares.odb
 cts: $(BUILD)/cts.odb
+held: $(BUILD)/held.odb
 decap: $(BUILD)/decap.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
@@ -70,7 +71,21 @@ $(BUILD)/spares.odb: FORCE $(BUILD)/$(STITCHED_STAGE).odb $(SDC_FILES) flow/setu
 $(BUILD)/cts.odb: FORCE $(BUILD)/spares.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/cts.tcl
 	$(call run_stage,cts)
 
-$(BUILD)/decap.odb: FORCE $(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/decap.tcl
+# HOLD IN THE TEST MODES
+# Capture and shift, one mode a session, each with its own constraints.
+TEST_HOLD_DEPS := $(SDC_FILES) constraints/capture.sdc constraints/shift.sdc flow/setup.tcl flow/common.tcl flow/test_hold.tcl
+
+$(BUILD)/held_capture.odb: FORCE $(BUILD)/cts.odb $(TEST_HOLD_DEPS)
+	mkdir -p $(BUILD)/logs
+	BIELD_SDC=constraints/capture.sdc HOLD_INPUT=cts HOLD_OUTPUT=held_capture \
+	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(BUILD)/logs/held_capture.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/held.odb: FORCE $(BUILD)/held_capture.odb $(TEST_HOLD_DEPS)
+	mkdir -p $(BUILD)/logs
+	BIELD_SDC=constraints/shift.sdc HOLD_INPUT=held_capture HOLD_OUTPUT=held \
+	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(BUILD)/logs/held.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/decap.odb: FORCE $(BUILD)/held.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/decap.tcl
 	$(call run_stage,decap)
 
 $(BUILD)/routed.odb: FORCE $(BUILD)/decap.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/route.tcl

@@ -97,4 +97,31 @@ if { [check_macros] > 0 } {
 # ROWS
 cut_rows -halo_width_x 5 -halo_width_y 5
 
+# POCKETS
+# Beside the middle banks of each column lies a strip between the core edge
+# and the macros, reached only through the pin channels or over the banks,
+# where the banks leave vertical wires no room at all. Logic placed there in
+# run 14 drew its wires over banks 5 and 6 and overflowed global routing, so
+# the strips and the back gap between the pairs get soft blockages: global
+# placement keeps out, and repair buffers may still land there.
+proc box_of { inst } {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach {lower upper outer} {1 2 west 5 6 east} {
+  lassign [box_of [dict get $banks $lower]] lx1 ly1 lx2 ly2
+  lassign [box_of [dict get $banks $upper]] ux1 uy1 ux2 uy2
+  if { $outer eq "west" } {
+    set strip [list [$core xMin] $ly1 $lx1 $uy2]
+  } else {
+    set strip [list $lx2 $ly1 [$core xMax] $uy2]
+  }
+  set gap [list $lx1 $ly2 $lx2 $uy1]
+  foreach area [list $strip $gap] {
+    set blockage [odb::dbBlockage_create $block {*}$area]
+    $blockage setSoft
+    puts "soft blockage [lmap value $area { expr { double($value) / $dbu } }]"
+  }
+}
+
 save_stage macros

@@ -60,10 +60,19 @@ detailed_placement
 check_placement -verbose
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+# A few single overflows at the channel mouths are left to the detailed router
+# rather than stopping the run (run 16 ended global routing with 6).
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose \
+  -allow_congestion
 estimate_parasitics -global_routing
 report_stage_timing grt_first
 report_stage_paths grt_first
+
+# A probe run (GRT_ONLY=1) ends here, to judge a placement at global route.
+if { [info exists ::env(GRT_ONLY)] } {
+  write_db $build/grt_probe.odb
+  exit
+}
 
 # REPAIR AT GLOBAL ROUTE
 repair_design
@@ -71,7 +80,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -allow_congestion
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -94,6 +94,32 @@ proc add_group { x y } {
   }
 }
 
+# OCCUPIED AREA
+# Array points with no logic cell within reach get no group: a spare there
+# would serve nothing, and its flop would need a long clock wire.
+set bin [expr { 25 * $dbu }]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isCore] } {
+    lassign [$inst getLocation] x y
+    dict set occupied [expr { $x / $bin }],[expr { $y / $bin }] 1
+  }
+}
+
+proc near_logic { x y } {
+  global bin occupied reach dbu
+  set radius [expr { int(ceil($reach * $dbu / double($bin))) }]
+  set column [expr { $x / $bin }]
+  set line [expr { $y / $bin }]
+  for { set i -$radius } { $i <= $radius } { incr i } {
+    for { set j -$radius } { $j <= $radius } { incr j } {
+      if { hypot($i, $j) * $bin > $reach * $dbu } { continue }
+      if { [dict exists $occupied [expr { $column + $i }],[expr { $line + $j }]] } { return 1 }
+    }
+  }
+  return 0
+}
+
 # REGULAR ARRAY
 set pitch [expr { $group_pitch * $dbu }]
 set columns [expr { int(ceil(double([$core dx]) / $pitch)) }]
@@ -111,7 +137,7 @@ for { set column 0 } { $column < $columns } { incr column } {
         break
       }
     }
-    if { !$taken } {
+    if { !$taken && [near_logic {*}$point] } {
       add_group $x $y
     }
   }

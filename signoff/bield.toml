@@ -2,6 +2,18 @@ include = "signoff/bield.limits.toml"
 design = "design.json"
 patience = 4
 
+# IR LOAD
+# Sign-off's power and drop run on the heavier of two loads: the workload run (throughput
+# with back-to-back triggers) and the mbist run (March C- on all ten macros at once).
+# 'signoff run ... -D ir_load=test=mbist -D ir_mode=mbist --only power,ir' measures the other.
+[vars]
+ir_load = "test=workload"
+ir_mode = "func"
+
+[power]
+workload = "$ir_load"
+mode = "$ir_mode"
+
 [files]
 synth = "build/bield/synth.v"
 odb = "build/bield/final.odb"
