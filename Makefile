@@ -5,7 +5,7 @@ THREADS ?= 8
 LINK_FIFO_DEPTH ?= 2
 export THREADS LINK_FIFO_DEPTH
 
-.PHONY: all test ci bench mutants early model cases signoff clean
+.PHONY: all test ci bench mutants early model cases signoff ir-mbist clean
 
 all: place
 
@@ -44,8 +44,17 @@ signoff:
 	$(MAKE) scan-check SCAN_DB=build/bield/final.odb || status=1; \
 	$(MAKE) reset-check RESET_NETLIST=build/bield/final.odb || status=1; \
 	$(MAKE) readout-margins || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) ir-mbist || status=1; \
 	signoff run signoff/bield.toml -j $(THREADS) || status=1; \
 	exit $$status
+
+# SECOND IR LOAD
+# MBIST on all ten macros, against the workload that sign-off's own power run
+# uses. The heavier of the two is the default in the [vars] of signoff/bield.toml.
+ir-mbist: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/bield.toml -j $(THREADS) --only power,ir -D ir_load=test=mbist -D ir_mode=mbist \
+	  --out build/signoff/ir_mbist
 
 clean:
 	rm -rf build/bield build/signoff build/model

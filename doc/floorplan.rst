@@ -196,8 +196,8 @@ other column.
      - east column, upper bank of each pair
    * - ``win_table``
      - R0
-     - (1188.48, 2347.38)
-     - across the top of the spine, pins down into it
+     - (1188.48, 2540.16)
+     - across the top of the spine, pins down into it, as high as ``ro_fifo``
    * - ``ro_fifo``
      - R0
      - (1994.40, 2457.00)
@@ -208,18 +208,31 @@ The sizes behind these positions are:
 - spine 400 um, centred on the core, so each column keeps 215 um to the
   core edge for the link wires and the west and east logic;
 - south band 300 um below the array, which holds the keep-out (250 um), the
-  clock muxes, the reset synchronizers and the SPI slave;
+  clock muxes beside the ``core_clk`` pad, the reset synchronizers and the SPI
+  slave;
 - pin channel 120 um between the banks of a pair. Each channel carries two
   banks' data buses to the spine and holds 128 read-data registers. A 40 um
   halo on each macro (80 um channels) is the least that routed in this kit;
 - 40 um between the back edges of the two pairs, which carry no pins;
-- ``win_table`` 80 um above the array, and ``ro_fifo`` 60 um inside the north
-  and east core edges, which leaves room for the north link wires to turn
-  around the macros.
+- ``win_table`` and ``ro_fifo`` 60 um inside the north core edge, and
+  ``ro_fifo`` 60 um inside the east edge, which leaves room for the north
+  link wires to run along the edge around the macros. The band of about
+  275 um between the array and the table carries the wires from the spine to
+  the logic north of the banks. With the table 80 um above the array, that
+  band was too narrow and global routing detoured those wires by millimetres
+  (run 17).
 
 Every macro is placed on the site grid (0.48 x 3.78 um), which is also on
 the 5 nm manufacturing grid, and is fixed. The rows are cut 5 um around each
 macro.
+
+The strips between the core edge and the middle banks of each column (banks
+1, 2, 5 and 6), the back gaps between the pairs and the slivers north of
+``win_table`` and ``ro_fifo`` and east of ``ro_fifo`` carry soft placement
+blockages. A strip there can only be left through a pin channel or over the
+banks, which leave no upright track at all, so logic placed in it overflowed
+global routing over banks 5 and 6 (run 16). Repair and hold buffers may
+still be legalized in the blocked areas.
 
 Keep-out
 --------

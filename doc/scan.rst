@@ -97,6 +97,22 @@ long scan wires. ``scan_en`` and ``test_mode`` are freed from their case
 analysis for that step, so their fanout trees are built too (about 1,100
 buffers, almost all on ``scan_en``).
 
+Test clocks and hold
+--------------------
+
+Both clock muxes sit beside the ``core_clk`` pad. Once the trees are built,
+their ``A1`` inputs are moved from a leaf of the core tree to the pad's own
+net, so in test a link or SPI register sees the pad, its mux and its own tree,
+as a core register sees the pad and the core tree. Fed from a leaf, the link
+tree came 1.75 ns after the core tree in run 15.
+
+After the tree stage, the ``held`` stage repairs hold in the capture mode and
+then in the shift mode, each in a session of its own with that mode's
+constraints. Capture times the functional data inputs only and shift the scan
+inputs only, because ``scan_en`` selects one of them in every scan flop and
+the kit's arcs carry no condition on ``SCE``. The tester's budgets count from
+the mean arrival of ``core_clk`` at the registers.
+
 ``scripts/check_floorplan.tcl`` traces each chain back from its test mux once
 a database is stitched. It checks the scan-in pad, a tree change only
 behind a lockup latch, no chain ending on a first stage, every scan flop on
@@ -144,8 +160,5 @@ the list and passes only if the check fails on them.
 Open points
 -----------
 
-- The flow's constraints hold ``scan_en`` at 0, so the shift paths get no
-  hold repair after the clock tree is built. Shift hold is judged only at
-  sign-off in the shift mode.
 - The check covers shift only. Capture and the stuck-at coverage of the
   chains are not simulated.

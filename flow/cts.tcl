@@ -34,6 +34,36 @@ foreach mux $clock_muxes {
   puts "clock mux [$mux getName] at [lmap value [$mux getLocation] { expr { double($value) / $dbu } }]"
 }
 
+# CLOCK GATES AND MUXES HELD
+# The tree builder clones a clock gate or mux whose sinks lie far apart. In
+# run 16 it cloned the link clock mux, whose clone then took core_clk from a
+# leaf of the core tree, and on the next placement the cloning crashed
+# (signal 11 in findLongEdges). It skips cells that are fixed, so the gates
+# and muxes are held while the trees are built.
+# Each gate first moves to the centre of its registers, as the cloning would
+# have put it, so that its own tree stays short.
+set held_cells $clock_muxes
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } { continue }
+  lappend held_cells $inst
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] eq $inst } { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] > 0 } {
+    $inst setLocation [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+      [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  }
+}
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
+
 # SPARE FLOPS OFF THE TREE
 # The tree builder hung the lone spare flops on its trunk nets, where they saw
 # 804 ps of clock slew (run 15). They leave the clock while the trees are built
@@ -56,6 +86,9 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
   -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # TEST CLOCK MUXES TO THE PAD
 foreach mux $clock_muxes {

@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: synth floorplan macros pdn place check-floorplan check-floorplan-fault FORCE
 .PHONY: spares cts held decap route eco final readout-margins
 .PHONY: check-layout check-utilization check-decap check-spares check-layout-fault
-.PHONY: scan scan-check scan-check-fault
+.PHONY: scan scan-check scan-check-fault views
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -152,3 +152,10 @@ scan-check-fault: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $< $(BUILD)/scan_chains_fault.txt $(BUILD)/scan_shift_fault \
 	  | tee $(BUILD)/scan_shift_fault.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q '^chain 0: position' $(BUILD)/scan_shift_fault.log
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF, the mode SDCs and a Liberty view for each corner,
+# one corner a session, into build/bield/views/.
+views: $(BUILD)/final.odb $(BUILD)/final.gds
+	for corner in slow typ fast; do VIEW_CORNER=$$corner VIEW_MODE=func $(OPENROAD) flow/views.tcl || exit 1; done
+	for mode in mbist shift capture; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done

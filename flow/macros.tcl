@@ -61,13 +61,16 @@ foreach {column x first} [list west $west_x 0 east $east_x 4] {
     lappend placements [dict get $banks [expr { $lower + 1 }]] $x $upper_y R0
   }
 }
-set array_top [expr { $array_y + 2 * $pair_height + $back_gap }]
 
-# The window table sits across the top of the spine, pins down into it.
+# The window table sits across the top of the spine, pins down into it, as
+# high as the readout FIFO. Only 80 um above the array, it left a band too
+# narrow for the wires between the spine and the logic north of the banks,
+# and global routing detoured them by millimetres (run 17).
 set table_master [[lindex $win_table 0] getMaster]
 set table_width [expr { double([$table_master getWidth]) / $dbu }]
+set table_height [expr { double([$table_master getHeight]) / $dbu }]
 lappend placements [lindex $win_table 0] [expr { $center_x - $table_width / 2 }] \
-  [expr { $array_top + 80 }] R0
+  [expr { $core_y2 - $top_margin - $table_height }] R0
 
 # The readout FIFO sits in the north-east corner, its pins down toward the
 # output stage that runs along the east pads.
@@ -122,6 +125,21 @@ foreach {lower upper outer} {1 2 west 5 6 east} {
     $blockage setSoft
     puts "soft blockage [lmap value $area { expr { double($value) / $dbu } }]"
   }
+}
+
+# The band above the window table is cut off from the spine in the same way:
+# logic placed there in run 16 had its wires detour round the table, and the
+# global route overflowed along it. So are the slivers north and east of the
+# readout FIFO.
+lassign [box_of [lindex $win_table 0]] tx1 ty1 tx2 ty2
+lassign [box_of [lindex $ro_fifo 0]] fx1 fy1 fx2 fy2
+set areas [list [list $tx1 $ty2 $tx2 [$core yMax]] \
+            [list $fx1 $fy2 [$core xMax] [$core yMax]] \
+            [list $fx2 $fy1 [$core xMax] $fy2]]
+foreach area $areas {
+  set blockage [odb::dbBlockage_create $block {*}$area]
+  $blockage setSoft
+  puts "soft blockage [lmap value $area { expr { double($value) / $dbu } }]"
 }
 
 save_stage macros

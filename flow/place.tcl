@@ -8,9 +8,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL PLACEMENT
-# Standard cells fill about a sixth of the free core, so a moderate target
-# density keeps each unit together without packing it.
-global_placement -density 0.55 -timing_driven -routability_driven \
+# Standard cells fill about a sixth of the free core. At a target density of
+# 0.55 the spine packed and global routing overflowed at the channel mouths;
+# at 0.40 the logic spreads into the south band (run 17).
+global_placement -density 0.40 -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
 # REPAIR

@@ -62,16 +62,22 @@ check_placement -verbose
 # GLOBAL ROUTE
 # A few single overflows at the channel mouths are left to the detailed router
 # rather than stopping the run (run 16 ended global routing with 6).
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose \
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose \
   -allow_congestion
 estimate_parasitics -global_routing
 report_stage_timing grt_first
 report_stage_paths grt_first
 
 # A probe run (GRT_ONLY=1) ends here, to judge a placement at global route.
+# So does a run whose routes detour so far that repair cannot recover them
+# (-40 ns in run 17, against -3 ns that repair at global route recovers).
 if { [info exists ::env(GRT_ONLY)] } {
   write_db $build/grt_probe.odb
   exit
+}
+if { [sta::worst_slack -max -corner slow] < -5.0 } {
+  write_db $build/grt_probe.odb
+  error "global route: setup [format %.3f [sta::worst_slack -max -corner slow]] ns, not worth detailed routing"
 }
 
 # REPAIR AT GLOBAL ROUTE
