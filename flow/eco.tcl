@@ -12,8 +12,10 @@ set block [ord::get_db_block]
 
 # TIMING ON THE ROUTED DATABASE
 # Extraction drops the router's patches (Metal2 to Metal4 minimum area), so
-# without a repair round (ECO_REPAIR=0) the database is written before it.
-set repair [expr { ![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) }]
+# without a repair round the database is written before it. The round runs
+# only with ECO_REPAIR=1: its detailed route stopped on DRT-1010 in run 18,
+# and with the macro and pad nets rerouted it started at 700,000 violations.
+set repair [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) }]
 if { !$repair } {
   save_stage eco
 }
@@ -67,6 +69,16 @@ if { $repair } {
       if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } { dict set nets [$net getName] $net }
     }
   }
+  # The router reads back its own jogs to the off-grid macro and pad pins as
+  # non-orthogonal wires and stops (DRT-1010), so every net on such a pin is
+  # routed again too, clock nets included.
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad] } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } { dict set nets [$net getName] $net }
+    }
+  }
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
@@ -78,7 +90,7 @@ if { $repair } {
   detailed_route -output_drc $build/reports/eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
   if { [check_antennas -report_file $build/reports/eco_antennas.txt] > 0 } {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
     global_connect
     detailed_route -output_drc $build/reports/eco_drc.rpt \
       -droute_end_iter 64 -verbose 1

@@ -70,7 +70,7 @@ report_stage_paths grt_first
 
 # A probe run (GRT_ONLY=1) ends here, to judge a placement at global route.
 # So does a run whose routes detour so far that repair cannot recover them
-# (-40 ns in run 17, against -3 ns that repair at global route recovers).
+# (-40 ns in run 17; -2.9 ns came back to -0.3 ns in the repair below).
 if { [info exists ::env(GRT_ONLY)] } {
   write_db $build/grt_probe.odb
   exit
@@ -89,7 +89,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -allow_congestion
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Without -allow_congestion the repair drops the global routes when its
+# reroute leaves an overflow, and the guides are lost (EST-0005 in run 17).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 global_connect
 
@@ -106,7 +108,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/repo
 # Diodes added after detailed routing cost another routing pass each, so the
 # loop stops at three.
 for { set round 0 } { $round < 3 && [check_antennas -report_file $build/reports/route_antennas.txt] > 0 } { incr round } {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
   check_placement
   global_connect
   detailed_route -output_drc $build/reports/route_drc.rpt \

@@ -107,6 +107,28 @@ Records of the runs follow the table, newest last.
      - 4 density rules
      - 854,561
      - LVS, IR (0.57 %), equivalence, gatesim pass; six checks fail
+   * - 16
+     - 83dfb96
+     - global route (probe)
+     - 
+     - +0.121 after the tree
+     - 0
+     - +0.132 (slow)
+     - 6
+     - 
+     - 
+     - soft blockages beside the middle banks; test-mode hold stage
+   * - 17
+     - 6a74949
+     - global route and repair
+     - 
+     - -0.318 at global route
+     - -9.1
+     - +0.050 (fast)
+     - 0
+     - 
+     - 723,688 (scan stage)
+     - ``win_table`` level with ``ro_fifo``, density 0.40, clock gates held through the tree
 
 Records
 -------
@@ -119,3 +141,5 @@ Records
 - `Run 13 <13-route.rst>`_: first routed chip
 - `Run 14 <14-rtl-timing.rst>`_: RTL changes for routed timing
 - `Run 15 <15-first-signoff.rst>`_: first whole sign-off
+- `Run 16 <16-pockets.rst>`_: global-route overflow beside the middle banks
+- `Run 17 <17-global-route-detours.rst>`_: global-route detours north of the banks
