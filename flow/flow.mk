@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: synth floorplan macros pdn place check-floorplan check-floorplan-fault FORCE
 .PHONY: spares cts held decap route eco final readout-margins
 .PHONY: check-layout check-utilization check-decap check-spares check-layout-fault
-.PHONY: scan scan-check scan-check-fault views
+.PHONY: scan scan-check scan-check-fault views routed-image
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -159,3 +159,7 @@ scan-check-fault: $(SCAN_NETLIST)
 views: $(BUILD)/final.odb $(BUILD)/final.gds
 	for corner in slow typ fast; do VIEW_CORNER=$$corner VIEW_MODE=func $(OPENROAD) flow/views.tcl || exit 1; done
 	for mode in mbist shift capture; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done
+
+# PICTURE OF THE ROUTED CHIP
+routed-image: $(BUILD)/final.odb
+	$(OPENROAD) flow/routed_image.tcl

@@ -129,6 +129,17 @@ Records of the runs follow the table, newest last.
      - 
      - 723,688 (scan stage)
      - ``win_table`` level with ``ro_fifo``, density 0.40, clock gates held through the tree
+   * - 18
+     - 737c97e
+     - whole sign-off
+     - 30,577 at synthesis
+     - -2.96 (func, mbist)
+     - -144
+     - -0.33 (shift)
+     - 0
+     - 1,552 (Metal1 fill off grid)
+     - 714,151 at placement
+     - first routed chip of the head RTL; ECO round off (DRT-1010)
 
 Records
 -------
@@ -143,3 +154,4 @@ Records
 - `Run 15 <15-first-signoff.rst>`_: first whole sign-off
 - `Run 16 <16-pockets.rst>`_: global-route overflow beside the middle banks
 - `Run 17 <17-global-route-detours.rst>`_: global-route detours north of the banks
+- `Run 18 <18-first-routed-head.rst>`_: the head RTL routed and signed off

@@ -197,8 +197,8 @@ result [expr { [$ro_fifo getOrient] eq "R0" && [$fifo_box xMin] > ([$core xMin] 
   "readout FIFO [$ro_fifo getOrient] in the north-east quarter"
 
 # SCAN
-# A flop counts as stitched when its scan input comes, through buffers, from
-# another flop.
+# A flop counts as stitched when its scan input comes, through buffers and
+# the hold repair's delay cells, from another flop.
 proc scan_driver { iterm } {
   for { set depth 0 } { $depth < 20 } { incr depth } {
     set net [$iterm getNet]
@@ -209,7 +209,7 @@ proc scan_driver { iterm } {
     }
     if { $source eq "NULL" } { return NULL }
     set inst [$source getInst]
-    if { ![regexp {^sg13g2_buf} [[$inst getMaster] getName]] } {
+    if { ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
       return $inst
     }
     set iterm [$inst findITerm A]
@@ -218,7 +218,8 @@ proc scan_driver { iterm } {
 }
 
 # The functional modes disable the SCD arcs of every scan flop, which holds only
-# while every SCE pin is driven, through buffers, by the scan_en pad.
+# while every SCE pin is driven, through buffers, by the scan_en pad. Spare
+# flops have every input tied.
 set plain 0
 set scan 0
 set stitched 0
@@ -234,7 +235,7 @@ foreach inst [$block getInsts] {
     if { $driver ne "NULL" && $driver ne $inst } {
       incr stitched
     }
-    if { [scan_driver [$inst findITerm SCE]] ne $enable_pad } {
+    if { ![string match spare_* [$inst getName]] && [scan_driver [$inst findITerm SCE]] ne $enable_pad } {
       incr loose_enables
     }
   }

@@ -1,0 +1,28 @@
+name,figure,value
+bield,bench_bank0_accesses_per_kcycle,156
+bield,bench_bank1_accesses_per_kcycle,155
+bield,bench_bank2_accesses_per_kcycle,157
+bield,bench_bank3_accesses_per_kcycle,156
+bield,bench_bank4_accesses_per_kcycle,156
+bield,bench_bank5_accesses_per_kcycle,156
+bield,bench_bank6_accesses_per_kcycle,155
+bield,bench_bank7_accesses_per_kcycle,155
+bield,bench_events,925
+bield,bench_hits_delivered,17766
+bield,bench_hits_lost,0
+bield,bench_readout_hits_per_kcycle,386
+bield,bench_sustained_cycles,19970
+bield,bench_triggers_dropped,19
+bield,cell_area_um2,893639
+bield,core_area_um2,5.7505e+06
+bield,die_area_um2,9.4864e+06
+bield,excepted_endpoints,15070
+bield,exceptions,23
+bield,hold_slack_ns,-0.325778
+bield,max_delays_ns,10
+bield,period_ns,10
+bield,power_mw,86.8432
+bield,setup_slack_ns,-2.95894
+bield,synth_cells,40427
+bield,timed_endpoints,43188
+bield,wire_length_um,5.58207e+06
