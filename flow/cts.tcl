@@ -2,7 +2,9 @@ source flow/setup.tcl
 source flow/common.tcl
 load_stage spares
 
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# sg13g2_buf_1 is left to hold repair: as a repair buffer it drove 555 fF of
+# routed wire in run 18 (3.5 ns of slew at the slow corner).
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
@@ -140,6 +142,13 @@ foreach flop $spare_flops {
   set farthest [expr { max($farthest, $best_distance) }]
 }
 puts "spare flops on leaf nets: [llength $spare_flops], farthest [expr { double($farthest) / $dbu }] um from its leaf driver"
+
+# LONG LEAF WIRES
+# Sinks that the placer spread far from their cluster leave leaf nets several
+# hundred microns long: in run 18 one buffer drove four bank read-data flops
+# 600 um apart, with 586 ps of slew at typical against 150. Clock wires get a
+# buffer every 400 um (200 um took 641 buffers on 251 nets).
+repair_clock_nets -max_wire_length 400
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC drops its estimate of the ro_clk forwarding latency once the tree

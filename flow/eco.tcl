@@ -6,52 +6,65 @@ load_stage routed
 set_propagated_clock [all_clocks]
 set_repair_exceptions
 
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# sg13g2_buf_1 is left to hold repair: as a repair buffer it drove 555 fF of
+# routed wire in run 18 (3.5 ns of slew at the slow corner).
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 set block [ord::get_db_block]
 
-# TIMING ON THE ROUTED DATABASE
-# Extraction drops the router's patches (Metal2 to Metal4 minimum area), so
-# without a repair round the database is written before it. The round runs
-# only with ECO_REPAIR=1: its detailed route stopped on DRT-1010 in run 18,
-# and with the macro and pad nets rerouted it started at 700,000 violations.
-set repair [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) }]
-if { !$repair } {
-  save_stage eco
+# EXTRACTED LOADS
+# The database in memory is written and extracted by a session of its own
+# (flow/extract.tcl), since extraction here would leave wires that the
+# detailed router refuses (DRT-1010 in run 18).
+proc read_routed_parasitics { tag } {
+  global build
+  write_db $build/$tag.odb
+  exec env EXTRACT_DB=$build/$tag.odb EXTRACT_SPEF=$build/$tag \
+    openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+  read_corner_spefs $build/$tag
+  file delete $build/$tag.odb
 }
-read_extraction routed
-report_stage_timing eco_before
 
-# REPAIR ROUND
-# Slew, capacitance and fanout are repaired on the extracted loads, then the
-# worst setup endpoints (no TNS sweep, because each round costs a detailed
-# route) and hold.
+# REPAIR ROUNDS
+# Each round times the routed database on its extracted loads and repairs
+# slew, capacitance and fanout (a tenth in hand), then setup on every failing
+# endpoint and hold, and routes the changes. In run 18's database one round
+# took setup from -2.09 to -1.28 ns, since the nets it adds are timed without
+# parasitics until they are routed: a second round repairs on their real
+# loads. ECO_ROUNDS sets the count (2); 0 writes the routed database unchanged.
 # Only new and resized cells may move: every other cell is locked around the
 # legalizer. Nets whose pins changed lose their wires and are routed again.
 # The resizer stops with RSZ-0074 on a net that has no global route, as in a
 # database read back from disk, so the route stage's guides are read first.
-if { $repair } {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.35
-  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
+if { $rounds > 0 } {
   read_guides $build/grt.guide
-  global_route -start_incremental
-  sta::redirect_file_begin $build/reports/eco_electrical_before.txt
+}
+for { set round 1 } { $round <= $rounds } { incr round } {
+  read_routed_parasitics eco_round$round
+  report_stage_timing eco_round${round}_before
+  report_stage_paths eco_round${round}_before
+  sta::redirect_file_begin $build/reports/eco_round${round}_electrical_before.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
-  repair_design
-  repair_timing -setup -setup_margin 0.02 -repair_tns 0 -max_passes 20
-  repair_timing -hold -hold_margin 0.03
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
 
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
       if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
     } else {
       lappend changed $inst
@@ -69,21 +82,11 @@ if { $repair } {
       if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } { dict set nets [$net getName] $net }
     }
   }
-  # The router reads back its own jogs to the off-grid macro and pad pins as
-  # non-orthogonal wires and stops (DRT-1010), so every net on such a pin is
-  # routed again too, clock nets included.
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad] } { continue }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } { dict set nets [$net getName] $net }
-    }
-  }
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
   }
-  puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
+  puts "eco round $round: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
   global_route -end_incremental
   global_connect
 
@@ -97,11 +100,12 @@ if { $repair } {
   }
 }
 
-if { $repair } {
-  save_stage eco
-  read_extraction eco
-  report_stage_timing eco
-  sta::redirect_file_begin $build/reports/eco_electrical.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  sta::redirect_file_end
-}
+save_stage eco
+
+# REPORTS
+read_extraction eco
+report_stage_timing eco
+report_stage_paths eco
+sta::redirect_file_begin $build/reports/eco_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end

@@ -77,12 +77,12 @@ TEST_HOLD_DEPS := $(SDC_FILES) constraints/capture.sdc constraints/shift.sdc flo
 
 $(BUILD)/held_capture.odb: FORCE $(BUILD)/cts.odb $(TEST_HOLD_DEPS)
 	mkdir -p $(BUILD)/logs
-	BIELD_SDC=constraints/capture.sdc HOLD_INPUT=cts HOLD_OUTPUT=held_capture \
+	BIELD_SDC=constraints/capture.sdc HOLD_INPUT=cts HOLD_OUTPUT=held_capture HOLD_MARGIN=0.1 STAGE_SETTINGS="HOLD_MARGIN=0.1" \
 	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(BUILD)/logs/held_capture.log; exit $${PIPESTATUS[0]}
 
 $(BUILD)/held.odb: FORCE $(BUILD)/held_capture.odb $(TEST_HOLD_DEPS)
 	mkdir -p $(BUILD)/logs
-	BIELD_SDC=constraints/shift.sdc HOLD_INPUT=held_capture HOLD_OUTPUT=held \
+	BIELD_SDC=constraints/shift.sdc HOLD_INPUT=held_capture HOLD_OUTPUT=held HOLD_MARGIN=0.1 STAGE_SETTINGS="HOLD_MARGIN=0.1" \
 	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(BUILD)/logs/held.log; exit $${PIPESTATUS[0]}
 
 $(BUILD)/decap.odb: FORCE $(BUILD)/held.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/decap.tcl
@@ -91,7 +91,7 @@ $(BUILD)/decap.odb: FORCE $(BUILD)/held.odb $(SDC_FILES) flow/setup.tcl flow/com
 $(BUILD)/routed.odb: FORCE $(BUILD)/decap.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/route.tcl
 	$(call run_stage,route)
 
-$(BUILD)/eco.odb: FORCE $(BUILD)/routed.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/eco.tcl
+$(BUILD)/eco.odb: FORCE $(BUILD)/routed.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/eco.tcl
 	$(call run_stage,eco)
 
 $(BUILD)/final.odb: FORCE $(BUILD)/eco.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl

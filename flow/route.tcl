@@ -5,7 +5,9 @@ load_stage decap
 set_propagated_clock [all_clocks]
 set_repair_exceptions
 
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# sg13g2_buf_1 is left to hold repair: as a repair buffer it drove 555 fF of
+# routed wire in run 18 (3.5 ns of slew at the slow corner).
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The placer's adjustments (0.65, 0.5, 0.15) left the spine and the upper
 # bank channels overflowing, where the macros already take Metal2 to Metal4.
@@ -81,8 +83,11 @@ if { [sta::worst_slack -max -corner slow] < -5.0 } {
 }
 
 # REPAIR AT GLOBAL ROUTE
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Sign-off times the slow corner with 12 % more wire capacitance than the
+# extraction rules give, and in run 18 the routed nets came out longer than
+# their global routes: slew and capacitance keep a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

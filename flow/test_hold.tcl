@@ -16,7 +16,11 @@ estimate_parasitics -placement
 set mode [file rootname [file tail $sdc_file]]
 report_stage_timing ${mode}_before
 
-repair_timing -hold -hold_margin 0.1
+# The margin is the mode's (HOLD_MARGIN). Shift lost 0.43 ns from this
+# estimate to sign-off in run 18, but margins of 0.5 ns in shift and 0.3 ns in
+# capture took 8,300 hold cells and still left shift at -0.75 ns: both stay at
+# 0.1 ns, and the misses after routing are the ECO's.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -30,7 +30,12 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+# The slow and fast corners read their scaled copies (flow/extraction.tcl).
+if { [file exists $build/final_$corner.spef] } {
+  read_spef $build/final_$corner.spef
+} else {
+  read_spef $build/final.spef
+}
 
 # VIEWS
 if { $mode eq "func" } {

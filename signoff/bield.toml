@@ -46,19 +46,18 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# Tester budgets at the shift rate, the same in capture. The tester times its
-# strobes against the mean arrival of core_clk at the registers, more than 4 ns
-# after the pin edge in the gated bank trees, so the budgets count from there.
+# Tester budgets at the shift rate, the same in capture, counted from the
+# core_clk pin like every pad budget. The clock reaches the registers more
+# than 4 ns after the pin edge in the gated bank trees, so the held stage adds
+# delay on the tester inputs for the 2 ns hold budget.
 [[timing.port]]
 name = ["link_data*", "link_frame*", "trigger", "ts_reset", "spi_mosi", "spi_cs_n"]
 modes = ["shift", "capture"]
 input_ns = [2.0, 10.0]
-against = "mean"
 [[timing.port]]
 name = ["ro_data*", "ro_valid", "spi_miso"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
-against = "mean"
 
 # BOARD LOAD ON THE OUTPUT PADS
 [[timing.macro_pin]]

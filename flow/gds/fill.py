@@ -9,6 +9,11 @@ def um(value):
     return int(round(value / layout.dbu))
 
 
+def snap(value):
+    grid = um(0.005)
+    return int(round(value / grid)) * grid
+
+
 def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
@@ -80,8 +85,16 @@ def fill(area, number, size, spacing, name, origin=pya.Point(0, 0)):
     left = pya.Region()
     top.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(pitch), um(pitch)), origin,
                     left, pya.Vector(0, 0), left)
-    count = sum(instance.na * instance.nb if instance.is_regular_array() else 1
-                for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    # A grid shifted for a polygon starts wherever the polygon lets it, so each
+    # array of squares is moved onto the 5 nm drawing grid, by at most 2.5 nm,
+    # well inside the 0.18 um that the clearance keeps above the rule.
+    placed = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    for instance in placed:
+        shift = instance.trans.disp
+        snapped = pya.Vector(snap(shift.x), snap(shift.y))
+        if snapped != shift:
+            instance.transform(pya.Trans(snapped - shift))
+    count = sum(instance.na * instance.nb if instance.is_regular_array() else 1 for instance in placed)
     print(f"{name}: {count} squares of {size} um")
     return left
 
