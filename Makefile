@@ -34,8 +34,9 @@ include flow/flow.mk
 
 # SIGN-OFF
 # Rebuilds every stage to the merged GDS, runs the own checks on the final
-# database and netlist, then the whole sign-off. Every step runs, so one pass
-# shows every miss, and the target fails if any did.
+# database and netlist, then the whole sign-off, whose figures go to
+# runs/signoff.csv. Every step runs, so one pass shows every miss, and the
+# target fails if any did.
 signoff:
 	$(MAKE) final
 	status=0; \
@@ -46,7 +47,7 @@ signoff:
 	$(MAKE) readout-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
-	signoff run signoff/bield.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bield.toml -j $(THREADS) --record || status=1; \
 	exit $$status
 
 # SECOND IR LOAD

@@ -111,7 +111,12 @@ then in the shift mode, each in a session of its own with that mode's
 constraints. Capture times the functional data inputs only and shift the scan
 inputs only, because ``scan_en`` selects one of them in every scan flop and
 the kit's arcs carry no condition on ``SCE``. The tester's budgets count from
-the mean arrival of ``core_clk`` at the registers.
+the ``core_clk`` pin, as every pad budget does: its 2 ns hold budget meets
+registers whose clock arrives more than 4 ns after the pin, so this stage puts
+delay cells on the tester inputs. Both sessions repair to a margin of 0.1 ns
+on placement parasitics. Margins of 0.3 ns in capture and 0.5 ns in shift,
+tried on run 18's tree, took 8,300 hold cells and still left shift at
+-0.75 ns; the misses that routing adds are left to the ECO stage and sign-off.
 
 ``scripts/check_floorplan.tcl`` traces each chain back from its test mux once
 a database is stitched. It checks the scan-in pad, a tree change only
