@@ -198,9 +198,11 @@ result [expr { [$ro_fifo getOrient] eq "R0" && [$fifo_box xMin] > ([$core xMin] 
 
 # SCAN
 # A flop counts as stitched when its scan input comes, through buffers and
-# the hold repair's delay cells, from another flop.
+# the hold repair's delay cells, from another flop. The walk also climbs the
+# clock trees, which with the long-wire buffers of run 19 are more than 20
+# buffers deep: it stops after 200, which no tree or chain link comes near.
 proc scan_driver { iterm } {
-  for { set depth 0 } { $depth < 20 } { incr depth } {
+  for { set depth 0 } { $depth < 200 } { incr depth } {
     set net [$iterm getNet]
     if { $net eq "NULL" } { return NULL }
     set source NULL
