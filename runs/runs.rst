@@ -140,6 +140,17 @@ Records of the runs follow the table, newest last.
      - 1,552 (Metal1 fill off grid)
      - 714,151 at placement
      - first routed chip of the head RTL; ECO round off (DRT-1010)
+   * - 19
+     - f12cbcf
+     - ``make signoff``
+     - 48,881 routed
+     - -0.99 (func, mbist)
+     - -207
+     - -0.25 (shift)
+     - 0
+     - 0
+     - 900,474 routed
+     - two ECO rounds on extracted loads; tester budgets from the pin
 
 Records
 -------
@@ -155,3 +166,4 @@ Records
 - `Run 16 <16-pockets.rst>`_: global-route overflow beside the middle banks
 - `Run 17 <17-global-route-detours.rst>`_: global-route detours north of the banks
 - `Run 18 <18-first-routed-head.rst>`_: the head RTL routed and signed off
+- `Run 19 <19-make-signoff.rst>`_: one make signoff, with the ECO on extracted loads

@@ -8,62 +8,67 @@ as an event on a 20-bit source-synchronous port with a forwarded clock. The
 core runs at 100 MHz. The chip has an SPI register port, MBIST on all ten
 macros, full scan, and is taken flat with its 90-pad ring.
 
-![Routed chip](doc/images/routed_run18.png)
+![Routed chip](doc/images/routed_run19.png)
 
-*Routed chip, run 18 (commit 737c97e): the bank array in two columns around
-the logic spine, the window table and the readout FIFO along the north edge,
-the keep-out at the south-east corner. The supply grid is left out of the
-picture, and the bank buses fill the pin channels.*
+*Routed chip, run 19 (commit f12cbcf, `make signoff`): the bank array in two
+columns around the logic spine, the window table and the readout FIFO along
+the north edge, the keep-out at the south-east corner. The supply grid is
+left out of the picture, and the bank buses fill the pin channels.*
 
 ## Status
 
-The design is **not signed off**. Run 18 took the RTL of commit 85cdf25
-through the flow of commit 737c97e to a routed, filled and merged GDS, and
-the whole sign-off gave SIGNOFF FAIL (see the table and `runs/`). Every miss
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. Run 19 was one `make signoff` from an empty
+build folder on commit f12cbcf: the RTL of commit 85cdf25 through every stage
+and a two-round ECO on extracted loads to a routed, filled and merged GDS,
+the own checks, the hand-off views, the MBIST IR load and the whole sign-off,
+which gave SIGNOFF FAIL: 23 checks pass, slack and electrical
+are open, and clocks (port skew) and record fail. Run 18's rows for rtl,
+antenna and DRC no longer match a miss, so those checks failed only on their
+stale rows, which are now removed (see the table and `runs/`). Every miss stands in
+`signoff/pending` with its figure.
 
-RTL freeze is declared with run 18: the misses that remain are physical
-(placement WNS +0.041 ns, +0.248 ns after the clock tree). The standard cells
-take 714,151 um2 at placement and the macros 2,358,486 um2, so 52 %
-utilization gives a square core of 2,431 um and a die of 3,111 um. The
-layout of run 18 still uses the trial outline (core 2,400 um, 53.4 % at
-placement). Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze was declared with run 18. The standard cells take 714,151 um2 at
+placement and the macros 2,358,486 um2, so 52 % utilization gives a square
+core of 2,431 um and a die of 3,111 um. The layout still uses the trial
+outline (core 2,400 um). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Testbench on RTL | 11 runs pass | 11 of 11 pass | run 18, 737c97e |
-| Sustained readout | at least 333 hits per 1000 cycles | 386 | workload run, run 18 |
-| Hits lost at full rate | 0 | 0 | workload run, run 18 |
-| Bank load (accesses per 1000 cycles) | even | 155 to 157 on each bank | workload run, run 18 |
-| Coverage | 90 % lines and branches | pass (at least 90 %) | run 18 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 18 |
-| Gate-level simulation of every run, equivalence, crossings | pass | pass | run 18 |
-| RTL against the final netlist | pass | fails: registers merged across banks in synthesis (see pending) | run 18 |
+| Testbench on RTL | 11 runs pass | 11 of 11 pass | run 19, f12cbcf |
+| Sustained readout | at least 333 hits per 1000 cycles | 386 | workload run, run 19 |
+| Hits lost at full rate | 0 | 0 | workload run, run 19 |
+| Bank load (accesses per 1000 cycles) | even | 155 to 157 on each bank | workload run, run 19 |
+| Coverage | 90 % lines and branches | pass (at least 90 %) | run 19 |
+| Mutants | 26 of 30, 14 of 20 | pass (7 survivors, listed in `doc/testbench.rst`) | run 19 |
+| Gate-level simulation of every run, equivalence, crossings | pass | pass | run 19 |
+| RTL against the final netlist | pass | pass | run 19 |
 | Size | about 30,000 instances | 30,577 standard cells at synthesis | run 01, e2c2275 |
-| Utilization | 52 % at RTL freeze | 53.4 % at placement (trial core), 56.1 % routed | run 18 |
-| Setup, every mode and corner | not negative | -2.96 ns (func and mbist, slow, 221 endpoints) | run 18 |
-| Hold, every mode and corner | not negative | -0.33 ns shift, -0.27 ns func (slow) | run 18 |
-| Port skew in test modes | within 1.2 ns | pass | run 18 |
-| Static IR drop | 1.6 % | 0.54 % at 86.8 mW (workload); MBIST load 59.4 mW, 0.53 % | run 18 |
-| Decap | at least 3 % of the core | 3.10 % | run 18 |
-| Spare cells | about 1 %, within 200 um | 552 cells (1.13 %), farthest 176 um | run 18 |
-| Antenna | clean | 1 net at ratio 203.9 (200) | run 18 |
-| DRC | clean | Metal density passes; 1,552 Metal1 fill squares off the 5 nm grid | run 18 |
-| LVS | clean | clean (26 of 26) | run 18 |
-| Slew, capacitance, fanout | within limits | 200 slew and 153 capacitance pins over (slow) | run 18 |
-| Clock-pin slew | 150 ps at typical | 586 ps on 62 bank read-data flops | run 18 |
-| Routing layers | signals on Metal1 to Metal5 | pass | run 18 |
-| Scan shift through every chain (own) | pass | pass, 20 chains, 6,034 flops | run 18 |
-| Four-state reset (own) | no unknown control output | pass | run 18 |
-| Forwarded-clock margins (own) | positive | setup 0.414 ns, hold 1.307 ns (slow) | run 18 |
+| Utilization | 52 % at RTL freeze | 56.7 % routed (trial core) | run 19 |
+| Setup, every mode and corner | not negative | -0.99 ns (func and mbist, slow, 670 endpoints) | run 19 |
+| Hold, every mode and corner | not negative | -0.25 ns shift (slow, 11 endpoints), -0.007 ns capture (fast); func and mbist pass | run 19 |
+| Port skew | 0.5 ns (func), 1.2 ns (test) | 0.501 ns func; 1.79 ns shift and capture (SPI tree early) | run 19 |
+| Static IR drop | 1.6 % | 0.54 % at 88.8 mW (workload); MBIST load 61.2 mW, 0.50 % | run 19 |
+| Decap | at least 3 % of the core | 3.10 % | run 19 |
+| Spare cells | about 1 %, within 200 um | 558 cells (1.14 %), farthest 174 um | run 19 |
+| Antenna | clean | clean | run 19 |
+| DRC | clean | clean (863 rules, density included) | run 19 |
+| LVS | clean | clean (26 of 26) | run 19 |
+| Slew, capacitance, fanout | within limits | 41 slew and 14 capacitance pins over (slow), 9 slew pins at typical | run 19 |
+| Clock-pin slew | 150 ps at typical | 277 ps on 6 spare flops | run 19 |
+| Routing layers | signals on Metal1 to Metal5 | pass | run 19 |
+| Scan shift through every chain (own) | pass | pass, 20 chains, 6,034 flops | run 19 |
+| Four-state reset (own) | no unknown control output | pass | run 19 |
+| Forwarded-clock margins (own) | positive | setup 0.219 ns, hold 1.751 ns (slow) | run 19 |
 | Protocol models | no error | both pass, 6.7 M and 11.2 M states | `make model`, e2c2275 |
 
-Open, in the order they are to be taken: the ECO round on the routed
-database (it stops on DRT-1010), test-mode hold repair on routed parasitics,
-setup and electrical repair on extracted loads, the clock-pin slew of the bank
-read-data flops, the Metal1 fill grid, the RTL check's merged MBIST compare
-registers, and the frozen outline (core 2,431 um) in the floorplan.
+Open, in the order they are to be taken: setup on the take_window to
+win_mgr.refs paths (weak gates on long wires; a tighter slew limit in the
+flow's repair sessions) and on the bank read-data flops (deep gated read
+trees: keep each bank's read-data flops together); the SPI tree's delay in
+test mode (port skew); the scan_en tree's slew; test-mode hold on routed
+parasitics; spare flops on long leaf nets; and the frozen outline
+(core 2,431 um) in the floorplan.
 
 Short excerpts of the sign-off output are in the run records under `runs/`.
 
@@ -96,7 +101,7 @@ Verilator, KLayout and the IHP SG13G2 PDK. `make model` also needs Debian's
 | `make place` | synthesis through placement into `build/bield/` (stages rerun only when their inputs' content changes) |
 | `make model` | both protocol models, outside CI |
 | `make cases` | regenerate `tests/cases/` from the reference model |
-| `make signoff` | `make final`, the own layout checks, scan shift, four-state reset, forwarded-clock margins, hand-off views, the MBIST IR load and the whole sign-off run |
+| `make signoff` | `make final` (every stage, the two-round ECO included), the own layout checks, scan shift, four-state reset, forwarded-clock margins, hand-off views, the MBIST IR load and the whole sign-off run, whose figures go to `runs/signoff.csv` |
 | `make views` | hand-off views into `build/bield/views/`: GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty view for each corner |
 | `make routed-image` | the picture of the routed chip |
 
