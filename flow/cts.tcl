@@ -101,6 +101,29 @@ foreach mux $clock_muxes {
   puts "[$mux getName]/A1 moved from $old_net to [$core_root getName]"
 }
 
+# SPI TREE IN TEST
+# Behind its mux the SPI tree is shallow: in run 19 its registers took the
+# test clock 1.75 ns after the pin on average, the core registers 3.11 ns,
+# and port skew in shift and capture came to 1.79 ns (at most 1.2). Two delay
+# cells ahead of the mux's test input, about 0.7 ns each at the slow corner,
+# are to bring it level; in func the mux passes spi_sclk from its own pad.
+# Probe 20 took this stage and the held stage to global route (port skew
+# itself not yet measured).
+set spi_mux [$block findInst spi_clk_mux.mux_cell]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+lassign [$spi_mux getLocation] mux_x mux_y
+set feed $core_root
+for { set stage 0 } { $stage < 2 } { incr stage } {
+  set cell [odb::dbInst_create $block $delay_master spi_test_clock_delay_$stage]
+  $cell setLocation $mux_x [expr { $mux_y + ($stage + 1) * 3780 }]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $feed
+  set feed [odb::dbNet_create $block spi_test_clock_delay_$stage]
+  [$cell findITerm X] connect $feed
+}
+[$spi_mux findITerm A1] disconnect
+[$spi_mux findITerm A1] connect $feed
+
 # SPARE FLOPS ONTO LEAF NETS
 # Each joins the nearest leaf net of the core register tree that has fewer
 # than 8 sinks, counted from the net's driver.

@@ -151,6 +151,17 @@ Records of the runs follow the table, newest last.
      - 0
      - 900,474 routed
      - two ECO rounds on extracted loads; tester budgets from the pin
+   * - 20
+     - b181a01 + SPI delay
+     - global route (probe)
+     - 
+     - -2.367 at global route, before repair
+     - -485
+     - 
+     - 
+     - 
+     - 
+     - SPI test clock delay cells kept; 1 ns slew limit at global route too slow, dropped
 
 Records
 -------
@@ -167,3 +178,4 @@ Records
 - `Run 17 <17-global-route-detours.rst>`_: global-route detours north of the banks
 - `Run 18 <18-first-routed-head.rst>`_: the head RTL routed and signed off
 - `Run 19 <19-make-signoff.rst>`_: one make signoff, with the ECO on extracted loads
+- `Probe 20 <20-spi-test-clock-probe.rst>`_: SPI test clock delay, and a tighter slew limit at global route

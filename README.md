@@ -62,6 +62,11 @@ review or a failing test.
 | Forwarded-clock margins (own) | positive | setup 0.219 ns, hold 1.751 ns (slow) | run 19 |
 | Protocol models | no error | both pass, 6.7 M and 11.2 M states | `make model`, e2c2275 |
 
+Since run 19, `flow/cts.tcl` puts two delay cells ahead of the SPI clock
+mux's test input (probe 20: capture hold misses before repair fell from
+-1.18 to -0.30 ns, global-route setup before repair from -3.39 to -2.37 ns);
+no routed run or sign-off has used it yet.
+
 Open, in the order they are to be taken: setup on the take_window to
 win_mgr.refs paths (weak gates on long wires; a tighter slew limit in the
 flow's repair sessions) and on the bank read-data flops (deep gated read
