@@ -1,7 +1,7 @@
 Bield-EVB floorplan
 ===================
 
-Bield-EVB is placed flat with its pad ring. The core is a square of 2400 um
+Bield-EVB is placed flat with its pad ring. The core is a square of 2431 um
 that holds the ten SRAM macros in a fixed array and about 30,000 standard
 cells around them. The flow scripts in ``flow/`` build it stage by stage, and
 ``scripts/check_floorplan.tcl`` holds the placed database to the rules below.
@@ -20,25 +20,25 @@ of 180 um, and a gap of 20 um that carries the core supply ring.
      - Size (um)
      - Derivation
    * - Core
-     - 2400 x 2400
-     - snapped to the site grid: origin (340.32, 340.20), 2399.52 x 2396.52
+     - 2431 x 2431
+     - snapped to the site grid: origin (340.32, 340.20), 2430.24 x 2430.54
    * - Core offset
      - 340
      - 140 + 180 + 20
    * - Die
-     - 3080 x 3080
-     - 2400 + 2 x 340
+     - 3111 x 3111
+     - 2431 + 2 x 340
    * - Pad row between corners
-     - 2440
-     - 3080 - 2 x (140 + 180)
+     - 2471
+     - 3111 - 2 x (140 + 180)
    * - Widest side (east)
      - 2240
-     - 28 pads of 80 um, leaving 200 um for fillers
+     - 28 pads of 80 um, leaving 231 um for fillers
 
-The macros take 2.36 mm2, which is 41 % of the core. The 52 % target
-therefore leaves about 0.63 mm2 for standard cells. The trial placement is
-reported against a band of 40 to 65 % until the outline is fixed at RTL
-freeze.
+The outline was fixed at RTL freeze. Standard cells took 714,151 um2 at
+placement and the macros take 2,358,486 um2, so the 52 % target gives a core
+of 2431 um and a die of 3111 um. The macros take 40 % of that core. The own
+utilization check reports 52 % at placement on this outline (probe 21).
 
 Pad ring
 --------
@@ -46,8 +46,8 @@ Pad ring
 The ring has 90 pads: 74 signal pads, 6 VDD, 6 VSS, 2 IOVDD and 2 IOVSS.
 Each side spreads its pads evenly between the corners, so every pair of pads
 is separated by an I/O filler (the kit's supply pads break its rules where
-they abut another pad). The pitch is 106.1 um on the west and north sides,
-87.1 um on the east side and 152.5 um on the south side. Every pad gets a
+they abut another pad). The pitch is 107.4 um on the west and north sides,
+88.3 um on the east side and 154.4 um on the south side. Every pad gets a
 ``bondpad_70x70`` 70 um outside it.
 
 The link pads run clockwise. Links 0 to 3 go up the west side and links 4 to
@@ -180,38 +180,43 @@ other column.
      - Reason
    * - ``bank0``, ``bank2``
      - MX
-     - (555.84, 638.82), (555.84, 1474.20)
+     - (571.20, 638.82), (571.20, 1474.20)
      - west column, lower bank of each pair
    * - ``bank1``, ``bank3``
      - R0
-     - (555.84, 1096.20), (555.84, 1927.80)
+     - (571.20, 1096.20), (571.20, 1927.80)
      - west column, upper bank of each pair
    * - ``bank4``, ``bank6``
      - MX
-     - (1740.00, 638.82), (1740.00, 1474.20)
+     - (1755.36, 638.82), (1755.36, 1474.20)
      - east column, lower bank of each pair
    * - ``bank5``, ``bank7``
      - R0
-     - (1740.00, 1096.20), (1740.00, 1927.80)
+     - (1755.36, 1096.20), (1755.36, 1927.80)
      - east column, upper bank of each pair
    * - ``win_table``
      - R0
-     - (1188.48, 2540.16)
+     - (1203.84, 2574.18)
      - across the top of the spine, pins down into it, as high as ``ro_fifo``
    * - ``ro_fifo``
      - R0
-     - (1994.40, 2457.00)
+     - (2025.12, 2491.02)
      - north-east corner, pins down toward the output stage at the east pads
 
 The sizes behind these positions are:
 
-- spine 400 um, centred on the core, so each column keeps 215 um to the
+- spine 400 um, centred on the core, so each column keeps 231 um to the
   core edge for the link wires and the west and east logic;
 - south band 300 um below the array, which holds the keep-out (250 um), the
   clock muxes beside the ``core_clk`` pad, the reset synchronizers and the SPI
   slave;
 - pin channel 120 um between the banks of a pair. Each channel carries two
-  banks' data buses to the spine and holds 128 read-data registers. A 40 um
+  banks' data buses to the spine and holds 128 read-data registers. Each
+  register starts beside its own ``A_DOUT`` pin, in two rows at its bank's
+  edge of the channel, with the bank's read gate at the middle, and is held
+  there while the rest is placed. In run 19 the placer had spread them over
+  up to 1.7 mm, which made the gated trees deep and the ``A_DOUT`` loads
+  exceed the SRAM's 64 fF. A 40 um
   halo on each macro (80 um channels) is the least that routed in this kit;
 - 40 um between the back edges of the two pairs, which carry no pins;
 - ``win_table`` and ``ro_fifo`` 60 um inside the north core edge, and
@@ -227,12 +232,13 @@ the 5 nm manufacturing grid, and is fixed. The rows are cut 5 um around each
 macro.
 
 The strips between the core edge and the middle banks of each column (banks
-1, 2, 5 and 6), the back gaps between the pairs and the slivers north of
-``win_table`` and ``ro_fifo`` and east of ``ro_fifo`` carry soft placement
-blockages. A strip there can only be left through a pin channel or over the
+1, 2, 5 and 6) and the slivers north of ``win_table`` and ``ro_fifo`` and
+east of ``ro_fifo`` carry soft placement blockages. A strip there can only be left through a pin channel or over the
 banks, which leave no upright track at all, so logic placed in it overflowed
 global routing over banks 5 and 6 (run 16). Repair and hold buffers may
-still be legalized in the blocked areas.
+still be legalized in the soft-blocked areas. The back gaps between the pairs
+have no rows and a hard blockage, since a repair buffer there in run 19 drove
+bank 5's ``A_DIN`` round the bank at 1.19 ns of slew (at most 0.595 ns).
 
 Keep-out
 --------

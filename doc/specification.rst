@@ -505,8 +505,8 @@ Power
 The static IR limit is 1.6 % of the supply at the heavier of two loads, which
 is 2 % at 1.25 times that load. The loads are the throughput workload with
 back-to-back triggers and MBIST on all ten macros, and both are measured. The
-decap cells fill at least 3 % of the core area (173,000 um2 of the 2400 um
-trial core) and are placed before detailed routing.
+decap cells fill at least 3 % of the core area (177,200 um2 of the 2431 um
+core) and are placed before detailed routing.
 
 Test
 ----

@@ -140,6 +140,13 @@ foreach net [$block getNets] {
     dict set leaves [$net getName] [list $net $x $y $sinks]
   }
 }
+
+# A spare flop farther than 100 um from that driver gets a leaf buffer of its
+# own beside it: in run 19 six spare flops at up to 505 um saw 277 ps of clock
+# slew at typical (at most 150).
+set leaf_reach [expr { 100 * $dbu }]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
+set own_leaves 0
 set farthest 0
 foreach flop $spare_flops {
   lassign [$flop getLocation] fx fy
@@ -155,7 +162,19 @@ foreach flop $spare_flops {
   }
   if { $best eq {} } { error "no leaf net with room for [$flop getName]" }
   lassign [dict get $leaves $best] net x y sinks
-  [$flop findITerm CLK] connect $net
+  if { $best_distance > $leaf_reach } {
+    set buffer [odb::dbInst_create $block $leaf_master clock_[$flop getName]]
+    $buffer setLocation $fx [expr { $fy + 3780 }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set own_leaf [odb::dbNet_create $block clock_[$flop getName]]
+    $own_leaf setSigType CLOCK
+    [$buffer findITerm X] connect $own_leaf
+    [$flop findITerm CLK] connect $own_leaf
+    incr own_leaves
+  } else {
+    [$flop findITerm CLK] connect $net
+  }
   incr sinks
   if { $sinks >= 8 } {
     dict unset leaves $best
@@ -164,7 +183,7 @@ foreach flop $spare_flops {
   }
   set farthest [expr { max($farthest, $best_distance) }]
 }
-puts "spare flops on leaf nets: [llength $spare_flops], farthest [expr { double($farthest) / $dbu }] um from its leaf driver"
+puts "spare flops on leaf nets: [llength $spare_flops], $own_leaves with a leaf buffer of their own, farthest [expr { double($farthest) / $dbu }] um from its leaf driver"
 
 # LONG LEAF WIRES
 # Sinks that the placer spread far from their cluster leave leaf nets several
@@ -181,6 +200,7 @@ unset_clock_latency -source [get_clocks ro_clk]
 read_constraints
 set_propagated_clock [all_clocks]
 set_repair_exceptions
+set_data_slew_rule
 
 detailed_placement
 estimate_parasitics -placement

@@ -2,9 +2,14 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/extraction.tcl
 set ::clock_tree_built 1
-load_stage routed
+set input [expr { [info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed" }]
+set output [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco" }]
+set mode [file rootname [file tail $sdc_file]]
+load_stage $input
 set_propagated_clock [all_clocks]
-set_repair_exceptions
+if { $mode eq "func" } {
+  set_repair_exceptions
+}
 
 # sg13g2_buf_1 is left to hold repair: as a repair buffer it drove 555 fF of
 # routed wire in run 18 (3.5 ns of slew at the slow corner).
@@ -31,7 +36,10 @@ proc read_routed_parasitics { tag } {
 # REPAIR ROUNDS
 # Each round times the routed database on its extracted loads and repairs
 # slew, capacitance and fanout (a tenth in hand), then setup on every failing
-# endpoint and hold, and routes the changes. In run 18's database one round
+# endpoint and hold, and routes the changes. Under the shift and capture
+# constraints (BIELD_SDC) a round repairs hold only: their trees and tester
+# budgets differ from func, and in run 19, repaired on placement loads alone,
+# shift missed hold by 0.25 ns and capture by 0.007 ns at sign-off. In run 18's database one round
 # took setup from -2.09 to -1.28 ns, since the nets it adds are timed without
 # parasitics until they are routed: a second round repairs on their real
 # loads. ECO_ROUNDS sets the count (2); 0 writes the routed database unchanged.
@@ -41,13 +49,13 @@ proc read_routed_parasitics { tag } {
 # database read back from disk, so the route stage's guides are read first.
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
 if { $rounds > 0 } {
-  read_guides $build/grt.guide
+  read_guides $build/[expr { $input eq "routed" ? "grt" : $input }].guide
 }
 for { set round 1 } { $round <= $rounds } { incr round } {
-  read_routed_parasitics eco_round$round
-  report_stage_timing eco_round${round}_before
-  report_stage_paths eco_round${round}_before
-  sta::redirect_file_begin $build/reports/eco_round${round}_electrical_before.txt
+  read_routed_parasitics ${output}_round$round
+  report_stage_timing ${output}_round${round}_before
+  report_stage_paths ${output}_round${round}_before
+  sta::redirect_file_begin $build/reports/${output}_round${round}_electrical_before.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
 
@@ -57,8 +65,10 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  if { $mode eq "func" } {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  }
   repair_timing -hold -hold_margin 0.05
 
   set changed {}
@@ -86,26 +96,27 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     set wire [$net getWire]
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
   }
-  puts "eco round $round: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
+  puts "$output round $round: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
   global_route -end_incremental
   global_connect
 
-  detailed_route -output_drc $build/reports/eco_drc.rpt \
+  detailed_route -output_drc $build/reports/${output}_drc.rpt \
     -droute_end_iter 64 -verbose 1
-  if { [check_antennas -report_file $build/reports/eco_antennas.txt] > 0 } {
+  if { [check_antennas -report_file $build/reports/${output}_antennas.txt] > 0 } {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
     global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt \
+    detailed_route -output_drc $build/reports/${output}_drc.rpt \
       -droute_end_iter 64 -verbose 1
   }
 }
 
-save_stage eco
+save_stage $output
+write_guides $build/$output.guide
 
 # REPORTS
-read_extraction eco
-report_stage_timing eco
-report_stage_paths eco
-sta::redirect_file_begin $build/reports/eco_electrical.txt
+read_extraction $output
+report_stage_timing $output
+report_stage_paths $output
+sta::redirect_file_begin $build/reports/${output}_electrical.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end

@@ -65,9 +65,9 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 
 # DIE AND CORE
-set die_size 3080
+set die_size 3111
 set core_offset 340
-set core_size 2400
+set core_size 2431
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $core_offset $core_offset \

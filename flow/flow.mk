@@ -12,7 +12,7 @@ export THREADS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: synth floorplan macros pdn place check-floorplan check-floorplan-fault FORCE
-.PHONY: spares cts held decap route eco final readout-margins
+.PHONY: spares cts held decap route eco eco-test final readout-margins
 .PHONY: check-layout check-utilization check-decap check-spares check-layout-fault
 .PHONY: scan scan-check scan-check-fault views routed-image
 
@@ -28,6 +28,7 @@ held: $(BUILD)/held.odb
 decap: $(BUILD)/decap.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+eco-test: $(BUILD)/eco_capture.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # SYNTHESIS
@@ -94,7 +95,22 @@ $(BUILD)/routed.odb: FORCE $(BUILD)/decap.odb $(SDC_FILES) flow/setup.tcl flow/c
 $(BUILD)/eco.odb: FORCE $(BUILD)/routed.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/eco.tcl
 	$(call run_stage,eco)
 
-$(BUILD)/final.odb: FORCE $(BUILD)/eco.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl
+# HOLD IN THE TEST MODES, ON EXTRACTED LOADS
+# One round of hold repair a mode, after the functional ECO, each mode in a
+# session of its own.
+ECO_DEPS := $(TEST_HOLD_DEPS) flow/extraction.tcl flow/extract.tcl flow/eco.tcl
+
+$(BUILD)/eco_shift.odb: FORCE $(BUILD)/eco.odb $(ECO_DEPS)
+	mkdir -p $(BUILD)/logs
+	BIELD_SDC=constraints/shift.sdc ECO_INPUT=eco ECO_OUTPUT=eco_shift ECO_ROUNDS=1 STAGE_SETTINGS="ECO_ROUNDS=1" \
+	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco_shift.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/eco_capture.odb: FORCE $(BUILD)/eco_shift.odb $(ECO_DEPS)
+	mkdir -p $(BUILD)/logs
+	BIELD_SDC=constraints/capture.sdc ECO_INPUT=eco_shift ECO_OUTPUT=eco_capture ECO_ROUNDS=1 STAGE_SETTINGS="ECO_ROUNDS=1" \
+	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco_capture.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/final.odb: FORCE $(BUILD)/eco_capture.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl
 	$(call run_stage,finish)
 
 $(BUILD)/final.gds: FORCE $(BUILD)/final.odb flow/gds/merge.sh flow/gds/merge.py flow/gds/fill.py

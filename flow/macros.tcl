@@ -105,12 +105,41 @@ cut_rows -halo_width_x 5 -halo_width_y 5
 # and the macros, reached only through the pin channels or over the banks,
 # where the banks leave vertical wires no room at all. Logic placed there in
 # run 14 drew its wires over banks 5 and 6 and overflowed global routing, so
-# the strips and the back gap between the pairs get soft blockages: global
-# placement keeps out, and repair buffers may still land there.
+# the strips get soft blockages: global placement keeps out, and repair
+# buffers may still land there. The back gap between the pairs is closed to
+# every cell, since a repair buffer there in run 19 drove bank 5's A_DIN round
+# the bank at 1.19 ns of slew (at most 0.595).
 proc box_of { inst } {
   set box [$inst getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# Rows under a closed area are cut round it, or the decap and fill would land
+# there.
+proc remove_rows { x1 y1 x2 y2 } {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1 } {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    set left [expr { ($x1 - $origin_x) / $width }]
+    if { $left > 0 } {
+      odb::dbRow_create $block ${name}_left $site $origin_x $origin_y $orient HORIZONTAL $left $width
+    }
+    set start [expr { $origin_x + (($x2 - $origin_x + $width - 1) / $width) * $width }]
+    set right [expr { ([$box xMax] - $start) / $width }]
+    if { $right > 0 } {
+      odb::dbRow_create $block ${name}_right $site $start $origin_y $orient HORIZONTAL $right $width
+    }
+  }
+}
+
 foreach {lower upper outer} {1 2 west 5 6 east} {
   lassign [box_of [dict get $banks $lower]] lx1 ly1 lx2 ly2
   lassign [box_of [dict get $banks $upper]] ux1 uy1 ux2 uy2
@@ -120,11 +149,12 @@ foreach {lower upper outer} {1 2 west 5 6 east} {
     set strip [list $lx2 $ly1 [$core xMax] $uy2]
   }
   set gap [list $lx1 $ly2 $lx2 $uy1]
-  foreach area [list $strip $gap] {
-    set blockage [odb::dbBlockage_create $block {*}$area]
-    $blockage setSoft
-    puts "soft blockage [lmap value $area { expr { double($value) / $dbu } }]"
-  }
+  set blockage [odb::dbBlockage_create $block {*}$strip]
+  $blockage setSoft
+  puts "soft blockage [lmap value $strip { expr { double($value) / $dbu } }]"
+  odb::dbBlockage_create $block {*}$gap
+  remove_rows {*}$gap
+  puts "blockage [lmap value $gap { expr { double($value) / $dbu } }]"
 }
 
 # The band above the window table is cut off from the spine in the same way:

@@ -8,6 +8,62 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_data_slew_rule
+
+# READ-DATA REGISTERS AT THEIR BANKS
+# In run 19 the placer spread each bank's 64 read-data flops over up to 1.7 mm,
+# so the gated tree under the read gate grew deep (bank2.rdata clocked 1.9 ns
+# after its gate) and A_DOUT drove up to 71 fF against the SRAM's 64. Each flop
+# now starts beside its own data-out pin, in two rows at the bank's edge of the
+# pin channel, with the read gate and read_pending at the middle of the rows.
+# They are held only while the rest is placed around them.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set seeded {}
+for { set bank 0 } { $bank < 8 } { incr bank } {
+  set macro [$block findInst core.hit_store.bank$bank.macro]
+  if { $macro eq "NULL" } { error "no macro for bank $bank" }
+  set flops {}
+  for { set bit 0 } { $bit < 64 } { incr bit } {
+    set found {}
+    foreach iterm [[[$macro findITerm "A_DOUT\[$bit\]"] getNet] getITerms] {
+      if { [[$iterm getMTerm] getName] eq "D" } { lappend found [$iterm getInst] }
+    }
+    if { [llength $found] != 1 } { error "bank $bank A_DOUT\[$bit\] reaches [llength $found] flops" }
+    dict set flops $bit [lindex $found 0]
+  }
+  set box [$macro getBBox]
+  set pins_up [expr { [$macro getOrient] eq "MX" }]
+  set row_height 3780
+  set edge_gap [expr { 6 * $dbu }]
+  dict for {bit flop} $flops {
+    set pin [[$macro findITerm "A_DOUT\[$bit\]"] getBBox]
+    set width [[$flop getMaster] getWidth]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 - $width / 2 }]
+    set row [expr { $bit % 2 }]
+    if { $pins_up } {
+      set y [expr { [$box yMax] + $edge_gap + $row * $row_height }]
+    } else {
+      set y [expr { [$box yMin] - $edge_gap - ($row + 1) * $row_height }]
+    }
+    $flop setLocation $x $y
+    lappend seeded $flop
+  }
+  set middle [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { $pins_up ? [$box yMax] + $edge_gap + 2 * $row_height : [$box yMin] - $edge_gap - 3 * $row_height }]
+  foreach name [list core.hit_store.bank$bank.read_gate.gate_cell core.hit_store.bank$bank.read_pending*] {
+    set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $name]
+    if { [llength $matches] != 1 } { error "bank $bank: [llength $matches] cells match $name" }
+    set inst [$block findInst [lindex $matches 0]]
+    $inst setLocation $middle $y
+    lappend seeded $inst
+    incr middle [expr { 30 * $dbu }]
+  }
+}
+foreach inst $seeded {
+  $inst setPlacementStatus FIRM
+}
+puts "read-data cells held at their banks: [llength $seeded]"
 
 # GLOBAL PLACEMENT
 # Standard cells fill about a sixth of the free core. At a target density of
@@ -15,6 +71,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # at 0.40 the logic spreads into the south band (run 17).
 global_placement -density 0.40 -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -104,3 +104,13 @@ proc check_macros {} {
   }
   return [llength $faults]
 }
+
+# DATA SLEW RULE
+# The slow Liberty allows 2.5 ns on a data pin. In run 19, 4-input gates drove
+# 73 to 118 fF of wire at 1.3 to 1.6 ns on the take_window paths, which
+# repair_design left and repair_timing could not rebuffer (RSZ-0075). The
+# placement and tree stages repair data nets to 1.0 ns at the slow corner, about
+# 0.6 ns at typical; the SDC keeps the Liberty limits that sign-off reads.
+proc set_data_slew_rule {} {
+  set_max_transition 1.0 [current_design]
+}

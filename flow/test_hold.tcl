@@ -16,6 +16,19 @@ estimate_parasitics -placement
 set mode [file rootname [file tail $sdc_file]]
 report_stage_timing ${mode}_before
 
+# TEST CONTROL TREES
+# scan_en and test_mode are constants under every mode's case analysis, so no
+# other repair buffers them: in run 19 the read gates' SCE pins saw 4.22 ns of
+# slew (at most 2.5). In the shift session they are freed for one repair, with
+# a fifth in hand for the routed wires, and held again before hold repair.
+if { $mode eq "shift" } {
+  set_dont_use sg13g2_buf_1
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  unset_dont_use sg13g2_buf_1
+}
+
 # The margin is the mode's (HOLD_MARGIN). Shift lost 0.43 ns from this
 # estimate to sign-off in run 18, but margins of 0.5 ns in shift and 0.3 ns in
 # capture took 8,300 hold cells and still left shift at -0.75 ns: both stay at

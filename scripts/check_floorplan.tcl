@@ -25,13 +25,13 @@ proc overlaps { box x1 y1 x2 y2 } {
 }
 
 # DIE AND CORE
-# The core is 2400 um at an offset of 340 um, snapped to the site grid.
+# The core is 2431 um at an offset of 340 um, snapped to the site grid.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-result [expr { [um [$die dx]] == 3080 && [um [$die dy]] == 3080 }] \
+result [expr { [um [$die dx]] == 3111 && [um [$die dy]] == 3111 }] \
   "die [um [$die dx]] x [um [$die dy]] um"
 result [expr { abs([um [$core xMin]] - 340) < 4 && abs([um [$core yMin]] - 340) < 4 &&
-               abs([um [$core dx]] - 2400) < 4 && abs([um [$core dy]] - 2400) < 4 }] \
+               abs([um [$core dx]] - 2431) < 4 && abs([um [$core dy]] - 2431) < 4 }] \
   "core [um [$core dx]] x [um [$core dy]] um at ([um [$core xMin]], [um [$core yMin]])"
 
 # UTILIZATION

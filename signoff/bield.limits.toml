@@ -88,3 +88,11 @@ min = 333
 [[goal]]
 figure = "bench_hits_lost"
 max = 0
+
+# Outline fixed at RTL freeze: standard cells 714,151 um2 at placement and macros
+# 2,358,486 um2 at 52 % utilization give a square core of 2,431 um; with the pad ring
+# and seal ring (340 um a side) the die is 3,111 um square.
+[[goal]]
+figure = "die_area_um2"
+min = 9660000                      # 3,108 um square
+max = 9697000                      # 3,114 um square
