@@ -31,6 +31,7 @@ cases:
 
 # FLOW
 include flow/flow.mk
+include flow/release.mk
 
 # SIGN-OFF
 # Rebuilds every stage to the merged GDS, runs the own checks on the final
@@ -81,3 +82,16 @@ reset-check-fault:
 	  ! bash scripts/reset_xcheck.sh --rtl $$copy --work $$copy/sim && \
 	  grep -q '^reset check FAIL' $$copy/sim/sim.log || exit 1; \
 	done
+
+# MUTANT EQUIVALENCE
+# The two survivors that the mutation check calls equivalent, proved against
+# the original regfile; a bit stuck at 1 instead must give a counterexample.
+MUTANT_FAULT_DIR ?= /tmp/bield_mutant_fault
+.PHONY: mutant-equiv mutant-equiv-fault
+
+mutant-equiv:
+	bash scripts/mutant_equiv.sh
+
+mutant-equiv-fault:
+	set -o pipefail; ! bash scripts/mutant_equiv.sh --fault --work $(MUTANT_FAULT_DIR) | tee $(MUTANT_FAULT_DIR).log
+	grep -q '^fault_stuck_at_1: counterexample' $(MUTANT_FAULT_DIR).log

@@ -48,6 +48,11 @@ proc read_routed_parasitics { tag } {
 # The resizer stops with RSZ-0074 on a net that has no global route, as in a
 # database read back from disk, so the route stage's guides are read first.
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
+
+# A test-mode round keeps 0.1 ns in hand: tried on run 19's database, a shift
+# round at 0.05 ns took hold from -0.247 to -0.096 ns, since nets that the
+# functional ECO had rerouted were timed on estimates.
+set hold_margin [expr { $mode eq "func" ? 0.05 : 0.1 }]
 if { $rounds > 0 } {
   read_guides $build/[expr { $input eq "routed" ? "grt" : $input }].guide
 }
@@ -69,7 +74,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
   }
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $hold_margin
 
   set changed {}
   foreach inst [$block getInsts] {

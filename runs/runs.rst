@@ -162,6 +162,17 @@ Records of the runs follow the table, newest last.
      - 
      - 
      - SPI test clock delay cells kept; 1 ns slew limit at global route too slow, dropped
+   * - 21p
+     - 83c07a7
+     - global route (probe)
+     - 
+     - -0.922 at global route, before repair
+     - -17.2
+     - -0.188 fast, before repair
+     - 0
+     - 
+     - 735,062 placed
+     - frozen outline, read-data flops at their banks, 1.0 ns data slew rule
 
 Records
 -------
@@ -179,3 +190,4 @@ Records
 - `Run 18 <18-first-routed-head.rst>`_: the head RTL routed and signed off
 - `Run 19 <19-make-signoff.rst>`_: one make signoff, with the ECO on extracted loads
 - `Probe 20 <20-spi-test-clock-probe.rst>`_: SPI test clock delay, and a tighter slew limit at global route
+- `Probe 21 <21-outline-probe.rst>`_: the frozen outline and the fixes at the causes of run 19's misses

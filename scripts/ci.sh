@@ -19,6 +19,12 @@ step() {
   fi
 }
 
+# MUTANT PROOFS
+# They take about 5 minutes and run beside the bench and the flow.
+mkdir -p build/bield
+make mutant-equiv > build/bield/mutant_equiv.log 2>&1 &
+proofs=$!
+
 # FUNCTION
 step function signoff run signoff/bield.toml --only lock,design,bench,coverage,mutants
 
@@ -31,6 +37,10 @@ step floorplan make check-floorplan CHECK_STAGE=scanned
 step floorplan_fault make check-floorplan-fault
 step scan_shift make scan-check
 step scan_shift_fault make scan-check-fault
+
+step mutant_equiv wait $proofs
+tail -3 build/bield/mutant_equiv.log
+step mutant_equiv_fault make mutant-equiv-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
