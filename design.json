@@ -54,6 +54,7 @@
       "+test=resets_soft",
       "+test=backpressure",
       "+test=window_rules",
+      "+test=held_windows",
       "+test=late_restart",
       "+test=errors",
       "+test=random +seed=1",

@@ -4,7 +4,9 @@ Bield-EVB testbench
 The top-level testbench ``bield_tb`` (``tb/bield_tb.sv``) drives ``bield_top``
 at its pins only and checks the readout stream decoded from ``ro_data`` and
 ``ro_valid``, the SPI registers and ``spi_miso``. It was written from the
-specification and the interface note, without the RTL. Every run reads its
+specification and the interface note, without the RTL. The one exception is
+the memory fault run ``mbist_faults``, which changes the kit's SRAM models
+below the macros (see Memory faults). Every run reads its
 stimulus and expected results from ``tests/cases/<run>/``, which
 ``model/gen_cases.py`` writes with the reference model ``model/bield_model.py``.
 The generator uses fixed seeds, so its output is reproducible and is committed
@@ -165,6 +167,16 @@ phase, so its edges move over every phase of the core clock.
        missing flag for triggers selecting them); ``NWIN_EXTRA`` 3 acting
        as 2
      - Windows and lost hits, R1, R2
+   * - ``test=held_windows``
+     - Cells on the free chain, then ``CTRL.CORE_RESET``. The first hit after
+       the reset (cell 0) and 72 more fill windows 194 to 196, and five
+       triggers on consecutive edges select them while ``ro_ready`` is low.
+       The readout FIFO fills, so the last triggers hold the three slots past
+       retirement and release them in turn after ``ro_ready`` rises. Hits of
+       later windows retire meanwhile, so the first splice after the reset
+       ends in another cell than 0, and the last reader reads cell 0 after it.
+       ``FREE_COUNT`` (8192) after the reset and at the end
+     - Reference counts, release retirement, free chain after a core reset
    * - ``test=late_restart``
      - ``LATENCY`` 8 with triggers 9 to 30 link cycles apart, so hits join
        windows while the readout reads them; a ``ts_reset`` with triggers in
@@ -182,6 +194,14 @@ phase, so its edges move over every phase of the core clock.
      - Random latency, window count, links, rates, triggers, ``ro_ready``
        stops, single-error injection and core resets
      - Mixed
+   * - ``test=mbist_faults`` (not in the sign-off bench)
+     - Six memory faults, one at a time: a stuck-at bit and a coupling fault
+       in bank 5, in the window table and in the readout FIFO. After each
+       MBIST run with a fault, ``STATUS`` shows done and failed and
+       ``MBIST_FAIL`` has exactly the bit of that macro (0x0020, 0x0100,
+       0x0200). The fault is then removed and MBIST must pass with
+       ``MBIST_FAIL`` 0. Traffic after the last MBIST, every hit checked
+     - MBIST compare and fail flags, R4
 
 Figures
 -------
@@ -205,6 +225,109 @@ The workload run prints:
 Each ``BANK_LOAD`` register is read at the start and at the end of the
 window, and the core cycles between the two reads of that register are used.
 
+Memory faults
+-------------
+
+MBIST can only fail on a faulty macro, which no pin can make. The run
+``mbist_faults`` therefore compiles ``tb/memory_faults.sv`` with the bench.
+It binds ``single_port_fault`` into every ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+and ``dual_port_fault`` into both two-port macros. Each instance finds its own
+macro by the path that ``%m`` gives, and changes one bit of the kit model's
+array (``memory`` or ``mem_arr``) on the falling clock edge, after the model's
+writes and before its next read. The bench action 0x12 selects the fault by
+its code and 0 removes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Macro
+     - Fault
+     - ``MBIST_FAIL``
+   * - 1
+     - bank 5
+     - address 0x2D3, bit 41 stuck at 1
+     - 0x0020
+   * - 2
+     - bank 5
+     - bit 17 of 0x10B set when bit 17 of 0x31A rises
+     - 0x0020
+   * - 3
+     - window table
+     - address 0xB4, bit 9 stuck at 0
+     - 0x0100
+   * - 4
+     - window table
+     - bit 26 of 0x3E set when bit 26 of 0xC1 rises
+     - 0x0100
+   * - 5
+     - readout FIFO
+     - address 0x1F7, bit 3 stuck at 1
+     - 0x0200
+   * - 6
+     - readout FIFO
+     - bit 30 of 0xA2 set when bit 30 of 0x150 rises
+     - 0x0200
+
+The aggressor of each coupling fault lies above its victim, so the fourth
+March element (down, read 0 and write 1) reads the victim after the
+aggressor has risen. The run fails if a code is taken by no macro or by more
+than one, or if a fault is removed without having changed the array. The
+last check catches a path that no longer matches, as after a renamed
+instance.
+
+The kit model lies at the same place below the macro in the RTL and in the
+netlists, where the macro instance is a flat, escaped name such as
+``\u_core.hit_store.bank5.macro``. Verilator prints that name with its dots,
+so the same path test finds the macro in both. We ran ``mbist_faults`` and
+``held_windows`` on the flattened synthesized and final netlists of run 19
+(the sign-off's gatesim builds, with the sign-off bench's Verilator options)
+from three random starts and from all ones, and all 16 runs passed with
+every fault taking effect.
+
+The sign-off design check counts the three ``bind`` lines as the bench
+reaching inside the design (``bench/inside``), and the bench may hold only
+12 runs. ``mbist_faults`` is therefore not in ``design.json``, so neither the
+sign-off bench, its gatesim nor its mutation check runs it. Its results
+below come from our own Verilator builds with ``tb/memory_faults.sv`` added
+to the bench files, and from one sign-off mutation run with it added for
+the measurement.
+
+Assertions in the RTL
+---------------------
+
+The RTL runs of the bench evaluate the RTL's immediate assertions, and a
+failed one fails the run. The netlists carry none, and the mutation check
+reads the RTL without them. The SRAM wrappers hold the macros' access rules
+in their DATASHEET RULES blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Where
+     - Runs that reach it
+   * - No access in the cycle in which ``BIST_EN`` changes or in the cycle
+       before
+     - ``sram_1024x64`` (eight banks), ``sram_2p256x32`` (window table),
+       ``sram_2p512x32`` (readout FIFO)
+     - ``mbist`` (2 changes of ``BIST_EN``) and ``mbist_faults`` (24). No
+       other run changes it
+   * - A read and a write in the same cycle go to different addresses
+     - ``sram_2p256x32`` and ``sram_2p512x32``, for the functional and the
+       BIST ports
+     - every run. In ``workload`` both table ports are active in 4,847
+       cycles, 2,338 table reads are left to forwarding because port B
+       writes their slot, and both FIFO ports are active in 33,174 cycles.
+       The fewest are in ``held_windows`` (63, 62 and 275)
+
+The counts come from a counting module bound to the wrappers in our own
+build, which is not part of the bench. MBIST never reads and writes in one
+cycle, so the collision rule is met trivially while ``BIST_EN`` is high. The
+free store, hit store, writer, readout, matcher and window manager carry
+further assertions on FIFO levels, grants and reference counts, which every
+RTL run evaluates.
+
 Not checked
 -----------
 
@@ -214,9 +337,11 @@ Not checked
   an event that a reset cuts.
 - That sending resumes within 8 ``ro_clk`` cycles after ``ro_ready`` rises,
   because the bench cannot tell from the pins whether a word was waiting.
-- The access rule around ``BIST_EN`` and port collisions of the window table
-  are not asserted, because the bench does not look inside the design.
-  Errors are injected only through ``ECC_INJECT``.
+- Memory faults in the sign-off bench, which injects errors only through
+  ``ECC_INJECT``. Faults in the macros are placed only by ``mbist_faults``,
+  outside it. Faults in other bits, address decoders and the banks other
+  than bank 5 are not placed.
+- The SRAM access rules in the netlists, which carry no assertions.
 - Exact cycle timing of register effects, beyond the 1 us that the interface
   note allows.
 - Timestamps before the first ``ts_reset`` after ``rst_n`` or
@@ -228,40 +353,83 @@ Not checked
 Mutation check
 --------------
 
-With the bench above the sign-off draw catches 26 of 30 mutants over all
-modules and 17 of 20 in control logic. The link clock stop in
-``resets_chip`` catches a link FIFO write pointer that loses its reset, and
-the ``test_mode`` write in ``spi`` catches an inverted test clock at the SPI
-tree mux. The survivors are listed below with the reason that no short run
-at the pins can tell them apart.
+With the sign-off bench (the twelve runs of ``design.json``, with
+``held_windows``) the sign-off draw catches 26 of 30 mutants over all modules
+and 19 of 20 in control logic, against 26 and 17 before ``held_windows``. The
+link clock stop in ``resets_chip`` catches a link FIFO write pointer that
+loses its reset, and the ``test_mode`` write in ``spi`` catches an inverted
+test clock at the SPI tree mux. With ``mbist_faults`` added as a thirteenth
+run, which fails the design check as described under Memory faults, the same
+draw gives 27 of 30 and 20 of 20.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Reason it survives
+     - Sign-off bench
+     - With ``mbist_faults``
    * - ``mbist.v``, ``men_q`` high outside ``MARCH``
-     - The March makes no access, but fault-free memory models pass it
-       either way, and the bench cannot place a memory fault from the pins.
+     - survives
+     - caught by ``mbist_faults``
    * - ``sram_2p512x32.v``, BIST read of the readout FIFO never enabled
-     - Same reason, the compare only matters for a faulty macro.
-   * - ``clk_gate.v``, test enable high at a counter gate
-     - Equivalent. A counter that is clocked with no increment keeps its
-       value, and a saturated one stays at 0xFFFF through the carry.
-   * - ``regfile.v``, one bit of a counter's saturation compare
-     - Equivalent for the same reason, since the carry out of the sum holds
-       0xFFFF.
-   * - ``sram_1024x64.v``, BIST ``check_pending`` not reset
-     - Its reset comes through a ``rst_sync``, which holds it for two clock
-       edges, and those shift both bits out.
+     - survives
+     - caught by ``mbist_faults``
    * - ``free_list.v``, empty chain seen only at a single take
-     - Differs only at the first splice after a core reset, and gives the
-       same cells when that splice ends in cell 0, as it does when the
-       oldest window retires first.
-   * - ``win_mgr.v``, one reference count bit of window slot 197 lost on a
-       release
-     - Shows only when three or more triggers hold that slot and one releases it,
-       which no run arranges.
+     - caught by ``held_windows``
+     - caught
+   * - ``win_mgr.v``, bit 1 of the reference count of slot 194 cleared in
+       every cycle without a take or a release on that slot
+     - caught by ``held_windows``
+     - caught
+   * - ``sram_1024x64.v``, BIST ``check_pending`` not reset
+     - survives
+     - survives
+   * - ``clk_gate.v``, test enable high at a counter gate
+     - survives
+     - survives
+   * - ``regfile.v``, one bit of a counter's saturation compare
+     - survives
+     - survives
+
+The remaining survivors cannot be told apart at the pins:
+
+- ``check_pending`` takes the chip reset through a ``rst_sync``, which holds
+  the wrapper in reset for two clock edges after ``rst_n`` rises, and those
+  edges shift both bits out. A faulty memory does not change this.
+- A counter gate whose test enable is high clocks the counter with no
+  increment, so it keeps its value, and a saturated counter stays at 0xFFFF
+  through the carry.
+- The carry out of the sum also holds 0xFFFF when one bit of the saturation
+  compare is lost.
+
+``make mutant-equiv`` proves the last two equivalent. It writes each mutant
+into a copy of ``regfile`` (the test enable of counter 8's gate held high, and
+bit 12 of counter 14's saturation compare stuck at 0) and proves with SBY
+(``abc pdr``, ``aigsmt z3``) that all 45 output bits equal those of the
+original from reset onward, with clock, later resets and ``scan_en`` free.
+Each proof takes about 2 minutes. Its fault case sticks a bit of counter 8's
+compare at 1 instead, which gives a counterexample five cycles after reset.
+Both run in CI. The proofs use our own models of ``sg13g2_slgcp_1`` and
+``sg13g2_dfrbp_1`` (``tests/cases/mutant_equiv/cells.v``), and they rebuild
+the mutants in the RTL at the sign-off's places rather than reading its
+mutated netlist.
+
+The reference count mutant sits on slot 194, bit 777 of ``refs``. It loses
+two references in every cycle in which bit 1 of the count is set and the
+slot sees no take or release, and the count wraps at 16. An earlier form of
+``held_windows`` with eight holders, the number that ``window_rules`` uses,
+passed with the mutant in our own build, because its takes and releases
+lost 16 in all and the last release retired the slot as usual. With five
+holders the count is 0 when the retirement cursor reaches the slot, so the
+slot retires while it is still held.
+
+We also checked the four caught mutants in our own builds of the RTL, each
+with the change made by hand and assertions off. The ``men_q`` and FIFO
+read mutants fail ``mbist_faults`` at the first expected MBIST failure
+(``STATUS`` reads 0x0004 instead of 0x000C). The free-chain mutant fails
+``held_windows`` with a hit of pixel 0 and tot 0, which is cell 0 rewritten
+by the first splice. The reference count mutant fails it with hits missing
+from the last event, because the slot retired while still held.
 
 Four-state reset check
 ----------------------

@@ -20,6 +20,7 @@ module bield_tb;
   localparam logic [7:0] OP_RESET_HOLD    = 8'h0F;
   localparam logic [7:0] OP_RST_LINK_STOP = 8'h10;
   localparam logic [7:0] OP_TEST_WRITE    = 8'h11;
+  localparam logic [7:0] OP_FAULT         = 8'h12;
 
   localparam logic [23:0] END_EDGE = 24'hFFFFFF;
   localparam int HIT_ENTRIES = 65536;
@@ -460,6 +461,26 @@ module bield_tb;
     end
   end
 
+  // MEMORY FAULTS
+  // The fault modules of tb/memory_faults.sv read fault_code and count here.
+  int fault_code = 0;
+  int fault_owners [1:6] = '{default: 0};
+  int fault_events = 0;
+
+  task automatic set_fault(input int code);
+    if (fault_code != 0 && fault_events == 0)
+      fail($sformatf("memory fault %0d never acted", fault_code));
+    if (code < 0 || code > 6 || (code != 0 && fault_owners[code] != 1))
+      fail($sformatf("memory fault %0d is taken by %0d macros, not one", code,
+                     (code >= 1 && code <= 6) ? fault_owners[code] : 0));
+    if (code != 0)
+      $display("memory fault %0d on at %.1f us", code, $realtime / 1000.0);
+    else if (fault_code != 0)
+      $display("memory fault %0d off after %0d changes", fault_code, fault_events);
+    fault_code = code;
+    fault_events = 0;
+  endtask
+
   // ACTIONS
   int watchdog_us;
   longint measure_cycle [0:1];
@@ -603,6 +624,7 @@ module bield_tb;
       end
       OP_SPI_SHORT: spi_frame(1'b1, addr, data, int'(arg2));
       OP_TEST_WRITE: test_mode_write(addr, data);
+      OP_FAULT: set_fault(int'(data));
       OP_MEASURE: measure(int'(data));
       OP_DRAIN: drain(int'(data), int'(arg3));
       OP_LOSS_FIGURES: begin
