@@ -95,3 +95,22 @@ mutant-equiv:
 mutant-equiv-fault:
 	set -o pipefail; ! bash scripts/mutant_equiv.sh --fault --work $(MUTANT_FAULT_DIR) | tee $(MUTANT_FAULT_DIR).log
 	grep -q '^fault_stuck_at_1: counterexample' $(MUTANT_FAULT_DIR).log
+
+# MEMORY FAULTS
+# MBIST against faults bound into the kit's SRAM models. Sign-off's design check
+# refuses the bind lines, so this runs beside it. MBIST_TEST names another run.
+MBIST_TEST ?= mbist_faults
+MBIST_FAULT_DIR ?= /tmp/bield_mbist_fault
+.PHONY: mbist-faults mbist-faults-fault
+
+mbist-faults:
+	bash scripts/mbist_faults.sh --test $(MBIST_TEST)
+
+# Without the fault modules no macro takes fault 1, and with fault 3 moved to the
+# readout FIFO MBIST flags the wrong macro. Both builds must fail.
+mbist-faults-fault:
+	mkdir -p $(MBIST_FAULT_DIR)
+	set -o pipefail; ! bash scripts/mbist_faults.sh --fault none --work $(MBIST_FAULT_DIR)/none | tee $(MBIST_FAULT_DIR)/none.log
+	grep -q '^BENCH FAIL memory fault 1 is taken by 0 macros' $(MBIST_FAULT_DIR)/none.log
+	set -o pipefail; ! bash scripts/mbist_faults.sh --fault moved --work $(MBIST_FAULT_DIR)/moved | tee $(MBIST_FAULT_DIR)/moved.log
+	grep -q '^BENCH FAIL register 0x05 reads 0x0200, expected 0x0100' $(MBIST_FAULT_DIR)/moved.log

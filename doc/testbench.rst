@@ -288,7 +288,14 @@ every fault taking effect.
 The sign-off design check counts the three ``bind`` lines as the bench
 reaching inside the design (``bench/inside``), and the bench may hold only
 12 runs. ``mbist_faults`` is therefore not in ``design.json``, so neither the
-sign-off bench, its gatesim nor its mutation check runs it. Its results
+sign-off bench, its gatesim nor its mutation check runs it. ``make
+mbist-faults`` runs it in CI instead (``scripts/mbist_faults.sh``, about 40 s).
+It builds the bench with Verilator and the kit's own cell, pad and SRAM
+models. Verilator ignores specify blocks, which leaves the kit flops' delayed
+inputs undriven, so a copy of the cell model made at run time drives each of
+them from its pin and gives the flops 0.1 ns of clock-to-Q delay. Its fault
+case must fail twice, once without the fault modules and once with fault 3
+moved to the readout FIFO, where MBIST then flags the wrong macro. Its results
 below come from our own Verilator builds with ``tb/memory_faults.sv`` added
 to the bench files, and from one sign-off mutation run with it added for
 the measurement.

@@ -28,6 +28,10 @@ proofs=$!
 # FUNCTION
 step function signoff run signoff/bield.toml --only lock,design,bench,coverage,mutants
 
+# MEMORY FAULTS, OUTSIDE THE SIGN-OFF BENCH
+step mbist_faults make mbist-faults
+step mbist_faults_fault make mbist-faults-fault
+
 # FLOW THROUGH GLOBAL PLACEMENT AND SCAN
 step flow make scan
 
