@@ -35,7 +35,8 @@ include flow/release.mk
 
 # SIGN-OFF
 # Rebuilds every stage to the merged GDS, runs the own checks on the final
-# database and netlist, then the whole sign-off, whose figures go to
+# database and netlist, MBIST and scan on the annotated final netlist, then
+# the whole sign-off, whose figures go to
 # runs/signoff.csv. Every step runs, so one pass shows every miss, and the
 # target fails if any did.
 signoff:
@@ -48,6 +49,9 @@ signoff:
 	$(MAKE) readout-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
+	$(MAKE) annotated-bench || status=1; \
+	$(MAKE) annotated-scan || status=1; \
+	$(MAKE) annotated-completeness || status=1; \
 	signoff run signoff/bield.toml -j $(THREADS) --record || status=1; \
 	exit $$status
 
@@ -114,3 +118,32 @@ mbist-faults-fault:
 	grep -q '^BENCH FAIL memory fault 1 is taken by 0 macros' $(MBIST_FAULT_DIR)/none.log
 	set -o pipefail; ! bash scripts/mbist_faults.sh --fault moved --work $(MBIST_FAULT_DIR)/moved | tee $(MBIST_FAULT_DIR)/moved.log
 	grep -q '^BENCH FAIL register 0x05 reads 0x0200, expected 0x0100' $(MBIST_FAULT_DIR)/moved.log
+
+# FINAL NETLIST WITH ITS TIMING
+# MBIST and scan on the final netlist in Icarus, with SDF from the extracted
+# parasitics, at the slow and fast corners; the scan responses are predicted
+# by a zero-delay run of the synthesized netlist. Completeness counts the
+# flops on the chains.
+ANNOTATED_WORK ?= $(BUILD)/annotated
+ANNOTATED_TEST ?= mbist
+ANNOTATED = python3 scripts/annotated_sim.py --db $(BUILD)/final.odb
+.PHONY: annotated-bench annotated-scan annotated-completeness annotated-fault
+
+annotated-bench: $(BUILD)/final.odb
+	$(ANNOTATED) --work $(ANNOTATED_WORK) bench --test $(ANNOTATED_TEST)
+
+annotated-scan: $(BUILD)/final.odb $(BUILD)/synth.v
+	$(ANNOTATED) --work $(ANNOTATED_WORK) scan
+
+annotated-completeness: $(BUILD)/final.odb
+	$(ANNOTATED) --work $(ANNOTATED_WORK) completeness
+
+# A wrong expected register value, one flipped scan bit and a renamed chain
+# flop must each fail.
+annotated-fault: $(BUILD)/final.odb
+	rm -rf $(ANNOTATED_WORK)_fault && mkdir -p $(ANNOTATED_WORK)_fault/cases && cp -r tests/cases/mbist $(ANNOTATED_WORK)_fault/cases/
+	sed -i 's/^00068b0200040003002f0000$$/00068b0200040002002f0000/' $(ANNOTATED_WORK)_fault/cases/mbist/actions.mem
+	! $(ANNOTATED) --work $(ANNOTATED_WORK)_fault bench --test mbist --corner fast --cases $(ANNOTATED_WORK)_fault/cases
+	! $(ANNOTATED) --work $(ANNOTATED_WORK)_fault scan --corner slow --flip-expected 0
+	awk 'NR == 2 { print $$1, "no_such_flop"; next } { print }' $(SCAN_CHAINS) > $(ANNOTATED_WORK)_fault/chains.txt
+	! $(ANNOTATED) --work $(ANNOTATED_WORK)_fault completeness --chains $(ANNOTATED_WORK)_fault/chains.txt
