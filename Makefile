@@ -35,10 +35,10 @@ include flow/release.mk
 
 # SIGN-OFF
 # Rebuilds every stage to the merged GDS, runs the own checks on the final
-# database and netlist, MBIST and scan on the annotated final netlist, then
-# the whole sign-off, whose figures go to
-# runs/signoff.csv. Every step runs, so one pass shows every miss, and the
-# target fails if any did.
+# database and netlist, then the whole sign-off, whose figures go to
+# runs/signoff.csv. MBIST and scan on the annotated final netlist run beside
+# the sign-off, into logs/annotated.log. Every step runs, so one pass shows
+# every miss, and the target fails if any did.
 signoff:
 	$(MAKE) final
 	status=0; \
@@ -49,10 +49,11 @@ signoff:
 	$(MAKE) readout-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
-	$(MAKE) annotated-bench || status=1; \
-	$(MAKE) annotated-scan || status=1; \
-	$(MAKE) annotated-completeness || status=1; \
+	( $(MAKE) annotated-bench && $(MAKE) annotated-scan; scan=$$?; \
+	  $(MAKE) annotated-completeness && exit $$scan ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
 	signoff run signoff/bield.toml -j $(THREADS) --record || status=1; \
+	wait $$annotated || status=1; \
+	grep -E 'PASS|FAIL|differ' $(BUILD)/logs/annotated.log | tail -20; \
 	exit $$status
 
 # SECOND IR LOAD

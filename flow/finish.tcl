@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/extraction.tcl
 set ::clock_tree_built 1
-load_stage eco_capture
+load_stage eco_final
 set_propagated_clock [all_clocks]
 set_repair_exceptions
 

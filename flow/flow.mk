@@ -28,7 +28,7 @@ held: $(BUILD)/held.odb
 decap: $(BUILD)/decap.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
-eco-test: $(BUILD)/eco_capture.odb
+eco-test: $(BUILD)/eco_final.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # SYNTHESIS
@@ -110,7 +110,14 @@ $(BUILD)/eco_capture.odb: FORCE $(BUILD)/eco_shift.odb $(ECO_DEPS)
 	BIELD_SDC=constraints/capture.sdc ECO_INPUT=eco_shift ECO_OUTPUT=eco_capture ECO_ROUNDS=1 STAGE_SETTINGS="ECO_ROUNDS=1" \
 	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco_capture.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/final.odb: FORCE $(BUILD)/eco_capture.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl
+# A last functional round after the test-mode hold cells, with 0.2 ns of setup
+# in hand.
+$(BUILD)/eco_final.odb: FORCE $(BUILD)/eco_capture.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/extract.tcl flow/eco.tcl
+	mkdir -p $(BUILD)/logs
+	ECO_INPUT=eco_capture ECO_OUTPUT=eco_final ECO_ROUNDS=1 ECO_SETUP_MARGIN=0.2 STAGE_SETTINGS="ECO_ROUNDS=1 ECO_SETUP_MARGIN=0.2" \
+	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco_final.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/final.odb: FORCE $(BUILD)/eco_final.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl
 	$(call run_stage,finish)
 
 $(BUILD)/final.gds: FORCE $(BUILD)/final.odb flow/gds/merge.sh flow/gds/merge.py flow/gds/fill.py
