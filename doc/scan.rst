@@ -162,8 +162,45 @@ the list and passes only if the check fails on them.
      - chain 0 position 1 held the wrong bit, failure as expected
      - 13 s
 
+Timed netlist
+-------------
+
+``make annotated-scan`` and ``make annotated-bench`` run the final netlist in
+Icarus with SDF written from the extracted parasitics (``flow/sdf.tcl``, one
+corner a session), at the slow and the fast corner. ``make signoff`` runs
+them beside the sign-off, with ``make annotated-completeness``.
+
+- The scan run (``tb/netlist_scan_tb.sv``) flushes zeros and ones through
+  all 20 chains, shifts one random pattern, and then loads 8 random states,
+  gives one capture pulse with ``scan_en`` low and ``test_mode`` high, and
+  unloads. The expected captures come from a zero-delay run of the
+  synthesized netlist with the same state loaded by flop name
+  (``tb/netlist_capture_tb.sv``), with the macro outputs unknown. Bits that
+  depend on a macro output are not compared.
+- The bench run is the ``mbist`` run of the testbench on the same netlist.
+- The completeness check counts the flops on the chains against every flop
+  of the netlist and lists each flop off the chains by kind.
+
+Icarus annotated the flat netlist of 45,000 instances in one call too slowly
+(unfinished after 30 minutes), so the script splits the SDF into one file per
+cell. Each net's largest wire delay is then added to its driver, so every
+load of a net sees the same wire delay (653 ps of spread hidden at most at
+the slow corner, 167 ps on clock nets). Conditional delays are dropped, the
+SRAM read delay is a fixed delay in a copy of the model, and the timing
+checks of the SDF are not applied. Hold races smaller than that spread can
+therefore be hidden or made up.
+
+``make annotated-fault`` passes only if a wrong expected register value in
+the bench, one flipped scan bit and a renamed chain flop each fail.
+
+On run 19's database the MBIST run passed at both corners, the flushes passed,
+and the random shift missed on 3 chains at slow and 7 at fast, where sign-off
+reported shift hold at -0.25 ns. The completeness check found 6,034 of
+6,127 flops on the chains; the 93 off them are the spare flops.
+
 Open points
 -----------
 
-- The check covers shift only. Capture and the stuck-at coverage of the
-  chains are not simulated.
+- Stuck-at coverage is not measured. The ATPG package tried from PyPI
+  (``fault-dft`` 0.9.4) wrote malformed port names in its cut step, and its
+  ATPG step stopped with an illegal instruction, twice.
