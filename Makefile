@@ -49,8 +49,8 @@ signoff:
 	$(MAKE) readout-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
-	( $(MAKE) annotated-bench && $(MAKE) annotated-scan; scan=$$?; \
-	  $(MAKE) annotated-completeness && exit $$scan ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
+	( failed=0; for check in bench scan completeness; do $(MAKE) annotated-$$check || failed=1; done; \
+	  exit $$failed ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
 	signoff run signoff/bield.toml -j $(THREADS) --record || status=1; \
 	wait $$annotated || status=1; \
 	grep -E 'PASS|FAIL|differ' $(BUILD)/logs/annotated.log | tail -20; \
