@@ -173,6 +173,17 @@ Records of the runs follow the table, newest last.
      - 
      - 735,062 placed
      - frozen outline, read-data flops at their banks, 1.0 ns data slew rule
+   * - 21
+     - 83c07a7, then 592a728
+     - sign-off
+     - 49,395 routed
+     - -0.116
+     - -0.26
+     - pass
+     - 0
+     - 1 (M3Fil.h)
+     - 915,350 routed
+     - macro input buffers, test-mode hold on extracted loads; one setup group open
 
 Records
 -------
@@ -191,3 +202,4 @@ Records
 - `Run 19 <19-make-signoff.rst>`_: one make signoff, with the ECO on extracted loads
 - `Probe 20 <20-spi-test-clock-probe.rst>`_: SPI test clock delay, and a tighter slew limit at global route
 - `Probe 21 <21-outline-probe.rst>`_: the frozen outline and the fixes at the causes of run 19's misses
+- `Run 21 <21-make-signoff.rst>`_: make signoff on the frozen outline
