@@ -76,6 +76,86 @@ proc buffer_macro_inputs {} {
 }
 set ::macro_buffers 0
 
+# CLOCK GATE ENABLES
+# A clock gate takes its clock at the root of its own subtree, 0.5 to 0.7 ns
+# ahead of the registers that it gates, so its enable has that much less time
+# than their D pins. In run 21 three free_list entry gates missed setup by up
+# to 0.116 ns on bank read data whose decoder net repair_timing could not
+# rebuffer (RSZ-0075). Where an enable misses the setup margin, a delay cell
+# goes in front of the gate's CLK pin, chosen for the shortfall and used only
+# where the gated registers' paths and the enable's hold keep that delay and
+# 0.1 ns in hand. The figures are the cells' delays at a light clock load,
+# read from the slow and fast Liberty.
+proc gated_registers { net } {
+  set registers {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if { [get_property [get_lib_cells -of_objects $cell] is_buffer] || [get_property [get_lib_cells -of_objects $cell] is_inverter] } {
+      set next [get_nets -quiet -of_objects $outputs]
+      if { [llength $outputs] == 1 && [llength $next] == 1 } {
+        lappend registers {*}[gated_registers $next]
+      }
+    } else {
+      lappend registers $cell
+    }
+  }
+  return $registers
+}
+
+proc delay_gate_clocks { margin } {
+  global output
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set name [get_full_name $gate]
+    set setup [get_property [get_pins $name/GATE] slack_max]
+    if { $setup >= $margin } { continue }
+    set setup_room 1e9
+    set hold_room [expr { [get_property [get_pins $name/GATE] slack_min] - 0.1 }]
+    foreach register [gated_registers [get_nets -of_objects [get_pins $name/GCLK]]] {
+      foreach pin [get_pins -of_objects $register] {
+        if { [get_property $pin direction] eq "output" } {
+          set setup_room [expr { min($setup_room, [get_property $pin slack_max] - 0.1) }]
+        } elseif { ![get_property $pin is_clock] } {
+          set hold_room [expr { min($hold_room, [get_property $pin slack_min] - 0.1) }]
+        }
+      }
+    }
+
+    # cell, least slow delay, most slow delay, most fast delay
+    set chosen ""
+    foreach { cell gain slow fast } {
+      sg13g2_dlygate4sd1_1 0.22 0.28 0.13
+      sg13g2_dlygate4sd2_1 0.30 0.38 0.18
+      sg13g2_dlygate4sd3_1 0.58 0.68 0.33
+    } {
+      if { $gain >= $margin - $setup && $slow <= $setup_room && $fast <= $hold_room } {
+        set chosen $cell
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      puts [format "clock gate %s: setup %.3f ns, no delay fits (%.3f ns setup, %.3f ns hold in hand)" \
+        $name $setup $setup_room $hold_room]
+      continue
+    }
+
+    set instance [sta::sta_to_db_inst $gate]
+    lassign [$instance getLocation] x y
+    set tag ${output}_gate_delay_$::gate_delays
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/CLK] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $tag -net_name $tag
+    [[$instance findITerm CLK] getNet] setSigType CLOCK
+    puts [format "clock gate %s: setup %.3f ns, %s in front of CLK" $name $setup $chosen]
+    incr ::gate_delays
+    incr count
+  }
+  puts "clock gates delayed: $count"
+}
+set ::gate_delays 0
+
 # REPAIR ROUNDS
 # Each round times the routed database on its extracted loads and repairs
 # slew, capacitance and fanout (a tenth in hand), then setup on every failing
@@ -132,6 +212,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   global_route -start_incremental
   if { $mode eq "func" } {
+    delay_gate_clocks $setup_margin
     buffer_macro_inputs
   }
   if { $mode eq "func" } {
@@ -158,7 +239,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } { dict set nets [$net getName] $net }
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } { dict set nets [$net getName] $net }
     }
   }
   foreach net [dict values $nets] {

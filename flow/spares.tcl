@@ -145,23 +145,35 @@ for { set column 0 } { $column < $columns } { incr column } {
 
 # COVERAGE
 # Any logic cell still beyond reach of every group gets a group of its own.
-proc logic_cells {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if { [$master isCore] && ![string match spare_* [$inst getName]] } {
-      lappend found $inst
-    }
+# Hold buffers, antenna diodes and the ECO's input buffers go in after this
+# stage beside the macros' pins and where the pads' nets enter the core, so
+# those places count as cells too (run 21: hold buffers and diodes on a pad
+# net at the west core edge beside bank 1, 262 um from the nearest group).
+set points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isCore] && ![string match spare_* [$inst getName]] } {
+    lappend points [$inst getLocation]
+    continue
   }
-  return $found
+  if { ![$master isBlock] && ![$master isPad] } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend points [list [expr { min(max($x, [$core xMin]), [$core xMax]) }] \
+                         [expr { min(max($y, [$core yMin]), [$core yMax]) }]]
+  }
 }
 
 proc farthest_cell { limit } {
-  global centres dbu
+  global centres dbu points
   set worst {}
   set worst_distance 0
-  foreach inst [logic_cells] {
-    lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point x y
     set nearest inf
     foreach centre $centres {
       set distance [expr { hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) }]
@@ -182,6 +194,10 @@ while { 1 } {
   puts [format "adding a group at (%.0f, %.0f) um, %.0f um from the nearest" \
           [expr { [lindex $point 0] / double($dbu) }] [expr { [lindex $point 1] / double($dbu) }] $distance]
   add_group {*}$point
+  lassign [farthest_cell $limit] next_point next_distance
+  if { $next_point eq $point && $next_distance >= $distance } {
+    error "a group added for ([join $point ,]) does not bring it within reach"
+  }
 }
 
 detailed_placement

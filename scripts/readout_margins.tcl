@@ -23,10 +23,25 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+# The SPEF goes under a name of its own, since the finish stage's
+# final_slow.spef and final_fast.spef feed the views, the timed netlist and the
+# package (run 21's were overwritten here without the corner scaling). Wire
+# capacitance is scaled like sign-off's, 1.12 at slow and 0.88 at fast.
 if { [[ord::get_db_block] designIsRouted 0] } {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef [file rootname $database]_$corner.spef
-  read_spef [file rootname $database]_$corner.spef
+  set spef [file rootname $database]_readout_$corner.spef
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set unit [dict get {slow 1.12 fast 0.88} $corner]
+  if { [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" text] != 1 } {
+    error "$spef: no *C_UNIT 1 PF line to scale"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -116,14 +116,18 @@ for number, name in ((8, "Metal1"), (10, "Metal2")):
 # Squares 1 um clear of every drawn shape, beyond the 0.42 um rule, to keep
 # coupling onto signal wires small. Pads and the pad ring are kept clear by
 # their outline, and so are the macros below Metal5, where their arrays are
-# dense.
+# dense. Smaller squares on shifted grids take what the 3.8 um grid leaves:
+# with the grid alone, Metal3 covered 24.0 % of the 800 um window over banks
+# 4 and 5 in run 21, against the 25 % minimum.
 for number, name in ((30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
     through_macros = number == 67
     whole = pad_cells + ring_cells + ([] if through_macros else macro_cells)
     blocked = drawn(number, whole).sized(um(1.0 - 0.6)) + (pads + ring).sized(um(1.0))
     if not through_macros:
         blocked += macros.sized(um(1.0))
-    fill(inside - blocked, number, 2.6, 1.2, f"FILL_{name}")
+    left = fill(inside - blocked, number, 2.6, 1.2, f"FILL_{name}")
+    for size in (2.0, 1.4, 1.0):
+        left = fill(left, number, size, 1.2, f"FILL_{name}_{size:.1f}".replace(".", "p"), None)
 
 # TOPMETAL1 AND TOPMETAL2
 for number, name in ((126, "TopMetal1"), (134, "TopMetal2")):
