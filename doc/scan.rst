@@ -175,8 +175,17 @@ them beside the sign-off, with ``make annotated-completeness``.
   gives one capture pulse with ``scan_en`` low and ``test_mode`` high, and
   unloads. The expected captures come from a zero-delay run of the
   synthesized netlist with the same state loaded by flop name
-  (``tb/netlist_capture_tb.sv``), with the macro outputs unknown. Bits that
-  depend on a macro output are not compared.
+  (``tb/netlist_capture_tb.sv``), with the macro outputs unknown. As a test
+  tool would, this reference sets every flop off the chains to X after each
+  load. Clock gate latches are left to follow their enables, because they
+  are open until the capture edge, and any other kind of cell off the chains
+  stops the run.
+- A captured bit that is X in the reference is not compared. Two more
+  reference runs, with the flops off the chains at 0 and at 1, sort these
+  bits. A bit that is known in either of them is masked as unknown after
+  load and listed with its reason in ``scan_reference/masked.txt``, and the
+  run fails when more than 1 % of the captured bits are masked. A bit that
+  stays X in both depends on a macro output and is counted apart.
 - The bench run is the ``mbist`` run of the testbench on the same netlist.
 - The completeness check counts the flops on the chains against every flop
   of the netlist and lists each flop off the chains by kind.
@@ -197,6 +206,48 @@ On run 19's database the MBIST run passed at both corners, the flushes passed,
 and the random shift missed on 3 chains at slow and 7 at fast, where sign-off
 reported shift hold at -0.25 ns. The completeness check found 6,034 of
 6,127 flops on the chains; the 93 off them are the spare flops.
+
+On run 21's database every flop of the synthesized netlist is on a chain,
+the synchronizer first stages included, so no captured bit was masked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Captured bits
+     - Slow
+     - Fast
+   * - Unloaded
+     - 48,272
+     - 48,272
+   * - Masked (unknown after load)
+     - 0
+     - 0
+   * - Not compared (macro output)
+     - 2,272
+     - 2,272
+   * - Compared
+     - 46,000
+     - 46,000
+   * - Different, kit's models as read by Icarus
+     - 61
+     - 59
+   * - Different, ``ifnone`` paths made plain
+     - 0
+     - 0
+
+The first runs found differences in second stages of synchronizers and in
+the ``toggle_seen`` flops behind the register file's toggle synchronizers.
+At the end of every load at slow the timed netlist held exactly the loaded
+state in all 6,034 flops, first stages included. Each differing flop had
+taken the value that its source flop captured in the same pulse. Icarus
+leaves out an ``ifnone`` path on a clock edge, and in the kit's scan flop
+that is the clock-to-Q path with ``SCE`` low, so in capture every flop
+switched at its clock edge with no delay. A flop fed straight from another
+flop that was clocked slightly earlier (18 ps for
+``core.ts_gen.crossing[7].gray_bit`` at slow) took the new value. Static
+timing in the capture mode holds these 15 paths by 0.36 ns or more at slow
+and 0.11 ns at fast. With the ``ifnone`` paths made plain in the model
+copies, no bit differs at either corner.
 
 Open points
 -----------

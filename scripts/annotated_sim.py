@@ -216,6 +216,14 @@ def check_annotation(work, log):
     return len(spares)
 
 
+def check_models(work, log):
+    # Icarus says "sorry" for a construct that it leaves out, such as a delay path.
+    output = (work / log).read_text().splitlines() + (work / (log + ".err")).read_text().splitlines()
+    dropped = [line for line in output if "sorry:" in line]
+    if dropped:
+        raise CheckError(f"Icarus left out {len(dropped)} parts of the models, such as: {dropped[0]}")
+
+
 # MODELS
 def annotated_models(work, corner, access):
     # The kit's models round every delay to 10 ps, so the copies here keep 1 ps.
@@ -225,6 +233,11 @@ def annotated_models(work, corner, access):
     for model in [STDCELL_MODEL, PRIMITIVES, IO_MODEL] + SRAM_MODELS:
         need(model)
         text = model.read_text().replace("`timescale 1ns/10ps", "`timescale 1ns/1ps")
+
+        # Icarus drops an ifnone path on an edge, and in the kit's models that is
+        # the only path of some states, so a scan flop with SCE low or an a22oi
+        # with B1 low switched with no delay. They become plain paths here.
+        text = re.sub(r"\bifnone\s+(?=\((?:posedge|negedge)\b)", "", text)
         macro = model.stem
         for port, (rise, fall) in access.get(macro, {}).items():
             declaration = re.search(rf"^\s*output\s*(\[[^\]]+\])\s*{port}\s*;", text, re.M)
@@ -322,6 +335,7 @@ def bench(arguments):
                        "-s", "netlist_progress", str(icarus_bench(work))] + [str(path) for path in files]
                       + [str(ROOT / "tb" / "netlist_progress.sv"), str(module), str(netlist)]
                       + [str(model) for model in models], work, "compile.log")
+        check_models(work, "compile.log")
         print(f"{corner}: compiled in {seconds:.0f} s")
 
         plusargs = [f"+test={arguments.test}"] + ([f"+seed={arguments.seed}"] if arguments.seed is not None else [])
@@ -461,6 +475,28 @@ def reference(arguments, chains, loads, capture_inputs):
     if missing:
         raise CheckError(f"{len(missing)} chain flops are no flop of {arguments.synth}, such as {missing[0]}")
 
+    # UNKNOWN AFTER LOAD
+    # A load leaves every flop off the chains as it was, so it is set to X as a
+    # test tool would. A clock gate's latch is open while the clock is low and
+    # takes its enable from loaded flops before the capture edge.
+    listed = set(flops)
+    unknown_flops = []
+    off_chain = []
+    for kind, name in SEQUENTIAL.findall(synth):
+        name = name.lstrip("\\")
+        if name in listed or kind.startswith("sg13g2_dlygate"):
+            continue
+        if kind in REFERENCE_FLOPS:
+            unknown_flops.append(name)
+            off_chain.append(f"{name} {kind} unknown after each load\n")
+        elif kind.startswith("sg13g2_slgcp"):
+            off_chain.append(f"{name} {kind} clock gate latch, open until the capture edge\n")
+        else:
+            raise CheckError(f"{name} ({kind}) is off the chains, and the reference cannot make it unknown")
+    (work / "off_chain.txt").write_text("".join(off_chain))
+    (work / "netlist_flop_unknown.svh").write_text(
+        "".join(f"dut.\\{name} .state = off_chain;\n" for name in unknown_flops))
+
     (work / "netlist_flop_load.svh").write_text(
         "".join(f"dut.\\{name} .state = state[{index}];\n" for index, name in enumerate(flops)))
     (work / "netlist_flop_read.svh").write_text(
@@ -474,10 +510,40 @@ def reference(arguments, chains, loads, capture_inputs):
     run(["iverilog", "-g2012", f"-DNETLIST_FLOPS={len(flops)}", "-I", str(work), "-o", "sim",
          "-s", "netlist_capture_tb", str(ROOT / "tb" / "netlist_capture_tb.sv"), str(arguments.synth)]
         + [str(model) for model in reference_models(arguments.work)], work, "compile.log")
-    seconds = run(["vvp", "-n", "sim", f"+folder={work}", f"+patterns={len(loads)}"], work, "sim.log", limit=SIM_LIMIT)
-    rows = (work / "captured.txt").read_text().split() if (work / "captured.txt").exists() else []
-    if len(rows) != len(loads) or any(len(text) != len(flops) for text in rows):
-        raise CheckError(f"the reference wrote {len(rows)} of {len(loads)} states")
+    # The runs with the flops off the chains at 0 and at 1 tell which unknown
+    # bits come from them and which from a macro output.
+    seconds = 0.0
+    states = []
+    for value in ["x"] + (["0", "1"] if unknown_flops else []):
+        name = "captured.txt" if value == "x" else f"captured_{value}.txt"
+        seconds += run(["vvp", "-n", "sim", f"+folder={work}", f"+patterns={len(loads)}", f"+off_chain={value}",
+                        f"+captured={name}"], work, "sim.log" if value == "x" else f"sim_{value}.log", limit=SIM_LIMIT)
+        states.append(read_captured(work / name, chains, len(loads)))
+    captured = states[0]
+
+    # MASKED BITS
+    masked = {}
+    for pattern, state in enumerate(captured):
+        for index, chain_state in enumerate(state):
+            for position, bit in enumerate(chain_state):
+                if bit is None and any(other[pattern][index][position] is not None for other in states[1:]):
+                    masked[(pattern, index, position)] = "unknown after load: depends on a flop off the chains"
+    unknown = sum(bit is None for state in captured for chain_state in state for bit in chain_state)
+    changed = sum(new != old for state, load in zip(captured, loads)
+                  for new_chain, old_chain in zip(state, load) for new, old in zip(new_chain, old_chain)
+                  if new is not None)
+    print(f"reference: {len(loads)} captures on {arguments.synth.name} in {seconds:.0f} s; off the chains "
+          f"{len(unknown_flops)} flops unknown after each load and {len(off_chain) - len(unknown_flops)} clock gate "
+          f"latches (see {work / 'off_chain.txt'}); {unknown} unknown bits, {len(masked)} of them from the flops "
+          f"off the chains and {unknown - len(masked)} from macro outputs; {changed} flops changed by the captures")
+    return captured, masked
+
+
+def read_captured(path, chains, count):
+    rows = path.read_text().split() if path.exists() else []
+    width = sum(chain["length"] for chain in chains)
+    if len(rows) != count or any(len(text) != width or set(text) - set("01xz") for text in rows):
+        raise CheckError(f"the reference wrote {len(rows)} of {count} states to {path.name}")
     captured = []
     for text in rows:
         bits = text[::-1]
@@ -487,20 +553,35 @@ def reference(arguments, chains, loads, capture_inputs):
             state.append([None if bit in "xz" else int(bit) for bit in bits[offset:offset + chain["length"]]])
             offset += chain["length"]
         captured.append(state)
-    unknown = sum(bit is None for state in captured for chain_state in state for bit in chain_state)
-    changed = sum(new != old for state, load in zip(captured, loads)
-                  for new_chain, old_chain in zip(state, load) for new, old in zip(new_chain, old_chain)
-                  if new is not None)
-    print(f"reference: {len(loads)} captures on {arguments.synth.name} in {seconds:.0f} s, "
-          f"{unknown} unknown bits (macro outputs), {changed} flops changed by the captures")
     return captured
+
+
+def capture_summary(arguments, chains, captured, masked, unloaded):
+    # The 1 % limit is on the bits masked for an unknown load. Bits behind a
+    # macro output were never compared, because the reference has no memory.
+    bits = set(unloaded.values())
+    if len(bits) != len(unloaded) or set(masked) - bits:
+        raise CheckError("the capture patterns do not unload every captured bit exactly once")
+    unknown = sum(captured[pattern][index][position] is None for pattern, index, position in bits)
+    listing = arguments.work / "scan_reference" / "masked.txt"
+    listing.write_text("".join(
+        f"capture {pattern + 1} chain {chains[index]['index']} position {position + 1} "
+        f"{chains[index]['flops'][position]}: {reason}\n" for (pattern, index, position), reason in sorted(masked.items())))
+    reasons = sorted(set(masked.values()))
+    if len(masked) * 100 > len(bits):
+        raise CheckError(f"{len(masked)} of {len(bits)} captured bits masked, over 1 % (see {listing})")
+    return (f"capture: {len(bits):,} bits, {len(masked)} masked" + (f" ({'; '.join(reasons)})" if reasons else "")
+            + f", {unknown - len(masked):,} not compared (macro output)")
 
 
 def scan(arguments):
     chains = scan_shift.read_chains(arguments.chains)
     entries = read_patterns(arguments.patterns)
     rows, expected, loads, capture_inputs, labels = build_patterns(chains, entries)
-    captured = reference(arguments, chains, loads, capture_inputs)
+    captured, masked = reference(arguments, chains, loads, capture_inputs)
+    unloaded = {(slot, index): bit[1:] for slot, bits in enumerate(expected)
+                for index, bit in enumerate(bits) if isinstance(bit, tuple)}
+    summary = capture_summary(arguments, chains, captured, masked, unloaded)
     for slot, bits in enumerate(expected):
         expected[slot] = [captured[bit[1]][bit[2]][bit[3]] if isinstance(bit, tuple) else bit for bit in bits]
     checked = [(slot, index) for slot, bits in enumerate(expected) for index, bit in enumerate(bits) if bit is not None]
@@ -521,6 +602,7 @@ def scan(arguments):
         run(["iverilog", "-g2012", "-gspecify", "-o", "sim", "-s", "netlist_scan_tb", "-s", "netlist_sdf",
              "-s", "netlist_progress", str(ROOT / "tb" / "netlist_scan_tb.sv"), str(ROOT / "tb" / "netlist_progress.sv"),
              str(module), str(netlist)] + [str(model) for model in models], work, "compile.log")
+        check_models(work, "compile.log")
         seconds = run(["vvp", "-n", "sim", f"+stimulus={work / 'stimulus.mem'}", f"+observed={work / 'observed.txt'}",
                        f"+cycles={len(rows)}", "+progress_us=20"], work, "sim.log", limit=SIM_LIMIT)
         spares = check_annotation(work, "sim.log")
@@ -532,20 +614,23 @@ def scan(arguments):
         # COMPARE
         # ro_data is printed with bit 19 first.
         misses = {}
-        compared = {"chain": 0, "load": 0, "unload": 0}
+        compared = {"chain": 0, "load": 0, "unload": 0, "capture": 0}
+        differ = 0
         for slot, bits in enumerate(expected):
             kind, name, cycle = labels[slot]
             for index, bit in enumerate(bits):
                 if bit is None:
                     continue
                 value = observed[slot][len(chains) - 1 - chains[index]["index"]]
-                compared[kind] += 1
+                compared["capture" if (slot, index) in unloaded else kind] += 1
                 if value != str(bit):
+                    differ += (slot, index) in unloaded
                     misses.setdefault((kind, name, index), []).append((slot, cycle, value, bit))
         print(f"{corner}: {len(rows)} cycles in {seconds:.0f} s ({settle[0] if settle else 'no end line'}); "
-              f"bits compared: {compared['chain']} chain test, {compared['unload']} unload after capture, "
-              f"{compared['load']} first load; {sum(map(len, misses.values()))} differ; "
+              f"bits compared: {compared['chain']} chain test, {compared['load']} first load, "
+              f"{compared['unload']} shifted through behind an unload; {sum(map(len, misses.values()))} differ; "
               f"{spares} paths of spare cells not found")
+        print(f"{corner}: {summary}, {compared['capture']:,} compared, {differ} differ")
         for (kind, name, index), cases in list(misses.items())[:20]:
             slot, cycle, value, bit = cases[0]
             chain = chains[index]

@@ -44,18 +44,24 @@ module netlist_capture_tb;
   );
 
   // PATTERNS
-  // NETLIST_FLOPS and the two included lists come from scripts/annotated_sim.py,
+  // NETLIST_FLOPS and the included lists come from scripts/annotated_sim.py,
   // which orders the flops as in the chain list. A state row is written from
   // the last flop to the first.
   logic [`NETLIST_FLOPS-1:0] loaded [0:MAX_PATTERNS-1];
   logic [`NETLIST_FLOPS-1:0] state;
   logic [44:0] inputs [0:MAX_PATTERNS-1];
+  logic off_chain = 1'bx;  // every flop off the chains after a load
   string folder;
+  string captured_file = "captured.txt";
+  string off_chain_text;
   int patterns;
   int captured;
 
+  // A load does not set a flop off the chains, so a test tool takes it as
+  // unknown. The runs with 0 and 1 tell its unknowns from those of a macro.
   task automatic load_state;
     `include "netlist_flop_load.svh"
+    `include "netlist_flop_unknown.svh"
   endtask
 
   task automatic read_state;
@@ -70,9 +76,12 @@ module netlist_capture_tb;
       $display("CAPTURE ERROR +folder and +patterns are required");
       $finish;
     end
+    if ($value$plusargs("off_chain=%s", off_chain_text))
+      off_chain = off_chain_text == "0" ? 1'b0 : off_chain_text == "1" ? 1'b1 : 1'bx;
+    void'($value$plusargs("captured=%s", captured_file));
     $readmemb({folder, "/loaded.mem"}, loaded, 0, patterns - 1);
     $readmemb({folder, "/inputs.mem"}, inputs, 0, patterns - 1);
-    captured = $fopen({folder, "/captured.txt"}, "w");
+    captured = $fopen({folder, "/", captured_file}, "w");
     for (int pattern = 0; pattern < patterns; pattern++) begin
       state = loaded[pattern];
       load_state;
