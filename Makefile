@@ -49,7 +49,7 @@ signoff:
 	$(MAKE) readout-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
-	( failed=0; for check in bench scan completeness; do $(MAKE) annotated-$$check || failed=1; done; \
+	( failed=0; for check in bench scan completeness faults; do $(MAKE) annotated-$$check || failed=1; done; \
 	  exit $$failed ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
 	signoff run signoff/bield.toml -j $(THREADS) --record || status=1; \
 	wait $$annotated || status=1; \
@@ -129,6 +129,7 @@ ANNOTATED_WORK ?= $(BUILD)/annotated
 ANNOTATED_TEST ?= mbist
 ANNOTATED = python3 scripts/annotated_sim.py --db $(BUILD)/final.odb
 .PHONY: annotated-bench annotated-scan annotated-completeness annotated-fault
+.PHONY: annotated-faults annotated-faults-fault
 
 annotated-bench: $(BUILD)/final.odb
 	$(ANNOTATED) --work $(ANNOTATED_WORK) bench --test $(ANNOTATED_TEST)
@@ -148,3 +149,15 @@ annotated-fault: $(BUILD)/final.odb
 	! $(ANNOTATED) --work $(ANNOTATED_WORK)_fault scan --corner slow --flip-expected 0
 	awk 'NR == 2 { print $$1, "no_such_flop"; next } { print }' $(SCAN_CHAINS) > $(ANNOTATED_WORK)_fault/chains.txt
 	! $(ANNOTATED) --work $(ANNOTATED_WORK)_fault completeness --chains $(ANNOTATED_WORK)_fault/chains.txt
+
+# The six memory faults on the same final netlist, built with Verilator and
+# the kit's models as in mbist-faults, without SDF. Fault 3 moved to the
+# readout FIFO must fail as it does on the RTL.
+annotated-faults: $(BUILD)/final.odb
+	bash scripts/mbist_faults.sh --netlist $(BUILD)/final.odb --work $(ANNOTATED_WORK)/faults
+
+annotated-faults-fault: $(BUILD)/final.odb
+	mkdir -p $(ANNOTATED_WORK)
+	set -o pipefail; ! bash scripts/mbist_faults.sh --netlist $(BUILD)/final.odb --fault moved \
+	  --work $(ANNOTATED_WORK)/faults_moved | tee $(ANNOTATED_WORK)/faults_moved.log
+	grep -q '^BENCH FAIL register 0x05 reads 0x0200, expected 0x0100' $(ANNOTATED_WORK)/faults_moved.log

@@ -300,6 +300,19 @@ below come from our own Verilator builds with ``tb/memory_faults.sv`` added
 to the bench files, and from one sign-off mutation run with it added for
 the measurement.
 
+``make annotated-faults`` makes the same run on the final netlist of
+``final.odb``, built with Verilator, the same cell model copy and no SDF. The
+netlist is written by the steps of the timed-netlist runs, which give every
+instance a plain name for Icarus (``core_hit_store_bank5_macro``). The path
+test would then find no macro, so the ten macro instances get their database
+names back from the writer's name map before the build. ``make
+annotated-faults-fault`` moves fault 3 as above and must fail. On run 21's
+database each fault was flagged on its macro alone (``MBIST_FAIL`` 0x0020,
+0x0100 and 0x0200 with ``STATUS`` bit 3 set) and changed the array as often
+as in the RTL run (4, 1, 2, 1, 4 and 1 times), and MBIST passed again after
+each was removed. The build took 7 minutes and the run 12. With fault 3
+moved, the run failed on ``MBIST_FAIL`` 0x0200 where 0x0100 was expected.
+
 Assertions in the RTL
 ---------------------
 

@@ -3,19 +3,21 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 [--test NAME] [--work DIR] [--fault none|moved]" >&2
+  echo "usage: $0 [--test NAME] [--work DIR] [--fault none|moved] [--netlist FILE.v|FILE.odb]" >&2
   exit 2
 }
 
 test=mbist_faults
 work=${BIELD_BUILD:-build/bield}/mbist_faults
 fault=
+netlist=
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage
   case $1 in
     --test) test=$2 ;;
     --work) work=$2 ;;
     --fault) fault=$2 ;;
+    --netlist) netlist=$2 ;;
     *) usage ;;
   esac
   shift 2
@@ -69,6 +71,64 @@ driven=$(grep -c '^assign delayed_' "$work/sg13g2_stdcell_sim.v" || true)
   || fail "drove $driven of $declared delayed_* declarations in $stdcell"
 grep -q 'buf #0.1' "$work/sg13g2_stdcell_sim.v" || fail "no flop outputs found to delay in $stdcell"
 
+# DESIGN
+# A database is written out by the timed-netlist runs' own steps, so both
+# simulate the same netlist.
+design=(rtl/*.v)
+build_limit=600
+run_limit=300
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || fail "missing file $netlist"
+
+  # Run 21's final netlist took 8 min to build and 13 min to run.
+  build_limit=900
+  run_limit=1500
+  if [[ $netlist == *.odb ]]; then
+    python3 - "$netlist" "$work/views" > "$work/views.log" 2>&1 <<'PYTHON' \
+      || fail "no netlist written from $netlist: $(tail -1 "$work/views.log")"
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, "scripts")
+import annotated_sim
+
+arguments = argparse.Namespace(db=Path(sys.argv[1]).resolve(), work=Path(sys.argv[2]).resolve(), new_sdf=False)
+try:
+    annotated_sim.annotated_views(arguments, "slow")
+except annotated_sim.CheckError as error:
+    sys.exit(str(error))
+PYTHON
+    netlist=$work/views/sdf/bield_top.v
+  fi
+
+  # That writer gives every instance a plain name for Icarus, so bank 5 becomes
+  # core_hit_store_bank5_macro and the fault table, which matches dotted paths,
+  # finds no macro. The copy gets the macros' database names back from its map.
+  names=${netlist%.v}_names.txt
+  if [ -f "$names" ]; then
+    awk -v listing="$work/renamed.txt" '
+      NR == FNR { original[$1] = $2; next }
+      $1 ~ /^RM_IHPSG13_/ && $3 ~ /^\(/ {
+        macros++
+        if ($2 in original) {
+          print $2, original[$2] > listing
+          $2 = "\\" original[$2] " "
+          renamed++
+        }
+      }
+      { print }
+      END { exit !(macros > 0 && renamed == macros) }' "$names" "$netlist" > "$work/netlist.v" \
+      || fail "not every macro of $netlist has its name in $names"
+    echo "netlist: $(wc -l < "$work/renamed.txt") macros renamed as in $names"
+    netlist=$work/netlist.v
+  fi
+  design=("$netlist")
+  echo "design: netlist $netlist"
+else
+  echo "design: RTL, ${#design[@]} files"
+fi
+
 # FAULT CASES
 # none leaves the fault modules out. moved puts fault 3 (window table) on the
 # readout FIFO, where it still acts but MBIST flags the other macro.
@@ -88,9 +148,9 @@ esac
 # The kit's input pads have an inout pad pin, which Verilator counts as a driver of
 # the chip's input ports (ASSIGNIN). Nothing drives them there, so it is waived.
 start=$SECONDS
-if ! timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-ASSIGNIN \
+if ! timeout "$build_limit" verilator --binary --timing -j 2 -Wno-fatal -Wno-ASSIGNIN \
   --top-module bield_tb --timescale 1ns/1ps -DFUNCTIONAL -Itb -Mdir "$work/obj" \
-  "${bench[@]}" rtl/*.v "$work/sg13g2_stdcell_sim.v" "${models[@]}" > "$work/build.log" 2>&1; then
+  "${bench[@]}" "${design[@]}" "$work/sg13g2_stdcell_sim.v" "${models[@]}" > "$work/build.log" 2>&1; then
   grep '%Error' "$work/build.log" | head -20 || true
   fail "build stopped (see $work/build.log)"
 fi
@@ -99,7 +159,7 @@ echo "build: $((SECONDS - start)) s"
 # RUN
 start=$SECONDS
 status=0
-timeout 300 "$work/obj/Vbield_tb" "+test=$test" "+period_ns=$period" > "$work/sim.log" 2>&1 || status=$?
+timeout "$run_limit" "$work/obj/Vbield_tb" "+test=$test" "+period_ns=$period" > "$work/sim.log" 2>&1 || status=$?
 echo "run +test=$test +period_ns=$period: $((SECONDS - start)) s"
 grep -E '^memory fault|^BENCH|^%Error|Assertion failed' "$work/sim.log" | head -30 || true
 

@@ -120,8 +120,9 @@ module dual_port_fault (input wire clk);
 endmodule
 
 // The kit model lies at the same place below the macro in the RTL and in the flat
-// netlists, so the fault modules are bound by macro type and tell the instances apart
-// by their path, which %m prints with dots in both.
+// netlist, so the fault modules are bound by macro type and tell the instances apart
+// by their path, which %m prints with dots in both. The timed-netlist writer gives the
+// macros plain names, which scripts/mbist_faults.sh maps back before a netlist build.
 bind RM_IHPSG13_1P_1024x64_c2_bm_bist single_port_fault fault (.clk(A_CLK));
 bind RM_IHPSG13_2P_256x32_c2_bm_bist dual_port_fault fault (.clk(A_CLK));
 bind RM_IHPSG13_2P_512x32_c2_bm_bist dual_port_fault fault (.clk(A_CLK));
