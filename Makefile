@@ -50,7 +50,7 @@ signoff:
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
 	( failed=0; for check in bench scan completeness faults; do $(MAKE) annotated-$$check || failed=1; done; \
-	  exit $$failed ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
+	  $(MAKE) stuck-at || failed=1; exit $$failed ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
 	signoff run signoff/bield.toml -j $(THREADS) --record || status=1; \
 	wait $$annotated || status=1; \
 	grep -E 'PASS|FAIL|differ' $(BUILD)/logs/annotated.log | tail -20; \
@@ -161,3 +161,20 @@ annotated-faults-fault: $(BUILD)/final.odb
 	set -o pipefail; ! bash scripts/mbist_faults.sh --netlist $(BUILD)/final.odb --fault moved \
 	  --work $(ANNOTATED_WORK)/faults_moved | tee $(ANNOTATED_WORK)/faults_moved.log
 	grep -q '^BENCH FAIL register 0x05 reads 0x0200, expected 0x0100' $(ANNOTATED_WORK)/faults_moved.log
+
+# STUCK-AT COVERAGE
+# The capture cycle's stuck-at coverage on the synthesized netlist, for the
+# capture patterns of annotated-scan (whose reference captures it must equal)
+# and for random ones. The small case is worked out by hand, and a wrong cell
+# function there must fail.
+.PHONY: stuck-at stuck-at-case stuck-at-fault
+stuck-at: $(BUILD)/synth.v
+	python3 scripts/stuck_at.py --netlist $(BUILD)/synth.v --chains $(SCAN_CHAINS) \
+	  --reference $(ANNOTATED_WORK)/scan_reference/captured.txt --work $(BUILD)/stuck_at
+
+stuck-at-case:
+	python3 scripts/stuck_at.py --case tests/cases/stuck_at --work $(BUILD)/stuck_at_case
+
+stuck-at-fault:
+	! python3 scripts/stuck_at.py --case tests/cases/stuck_at --work $(BUILD)/stuck_at_fault \
+	  --function 'sg13g2_nand2_1=A&B'

@@ -209,6 +209,8 @@ reported shift hold at -0.25 ns. The completeness check found 6,034 of
 
 On run 21's database every flop of the synthesized netlist is on a chain,
 the synchronizer first stages included, so no captured bit was masked.
+Run 22 (release 1.0) gave the same counts as the last row below at both
+corners, with the MBIST run passing at both.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +251,62 @@ timing in the capture mode holds these 15 paths by 0.36 ns or more at slow
 and 0.11 ns at fast. With the ``ifnone`` paths made plain in the model
 copies, no bit differs at either corner.
 
+Stuck-at coverage
+-----------------
+
+No ATPG package served. The ATPG package tried from PyPI (``fault-dft``
+0.9.4) wrote malformed port names in its cut step, and its ATPG step stopped
+with an illegal instruction, twice. ``make stuck-at`` therefore measures the
+coverage of the capture cycle with our own fault simulator
+(``scripts/stuck_at.py``, which builds ``scripts/stuck_at_sim.cpp`` at run
+time) on the synthesized netlist:
+
+- Every input and output pin of a combinational cell is faulted at 0 and
+  at 1. The 16 faults on the two clock muxes and the pads are left out.
+- The chain flops are pseudo inputs and their D pins pseudo outputs. Macro
+  outputs are unknown and macro inputs are not observed. ``core_clk`` is
+  pulsed with ``test_mode`` high, ``scan_en`` low and ``rst_n`` high.
+- The patterns are 64-bit words, simulated in three values. A fault counts
+  as detected only where the good and the faulty value are both known and
+  differ.
+- The simulator must reproduce every bit of the zero-delay reference
+  captures of the capture patterns, and 100 faults are evaluated again in
+  full as a cross-check. A small netlist worked out by hand
+  (``tests/cases/stuck_at``) must give its expected faults, and with a
+  wrong cell function it must fail (``make stuck-at-case``,
+  ``stuck-at-fault``, both in CI).
+
+Run 22's synthesized netlist has 210,004 faults on 34,229 gates (174,586
+after merging each input that is its net's only reader with the driving
+output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patterns
+     - Detected
+     - Coverage
+   * - the 8 capture patterns of ``annotated-scan``
+     - 74,332
+     - 35.4 %
+   * - 64 random
+     - 106,274
+     - 50.6 %
+   * - 256 random
+     - 132,371
+     - 63.0 %
+   * - 1,024 random
+     - 161,337
+     - 76.8 %
+
+Of the 48,667 faults that 1,024 random patterns leave, 3,850 have no path
+to a flop or an output (logic that only feeds macro inputs), 7,334 are never
+excited and 37,483 are excited but not propagated, about 30,000 of them in
+``win_mgr``. A production test needs deterministic patterns for these, and
+no ATPG tool was available to make them.
+
 Open points
 -----------
 
-- Stuck-at coverage is not measured. The ATPG package tried from PyPI
-  (``fault-dft`` 0.9.4) wrote malformed port names in its cut step, and its
-  ATPG step stopped with an illegal instruction, twice.
+- No deterministic patterns exist for the faults that random patterns
+  leave (see Stuck-at coverage).

@@ -312,6 +312,7 @@ database each fault was flagged on its macro alone (``MBIST_FAIL`` 0x0020,
 as in the RTL run (4, 1, 2, 1, 4 and 1 times), and MBIST passed again after
 each was removed. The build took 7 minutes and the run 12. With fault 3
 moved, the run failed on ``MBIST_FAIL`` 0x0200 where 0x0100 was expected.
+Run 22's final netlist (release 1.0) gave the same results.
 
 Assertions in the RTL
 ---------------------

@@ -184,6 +184,17 @@ Records of the runs follow the table, newest last.
      - 1 (M3Fil.h)
      - 915,350 routed
      - macro input buffers, test-mode hold on extracted loads; one setup group open
+   * - 22
+     - ff0098d, then 12a645e
+     - sign-off, release
+     - 49,391 routed
+     - +0.077
+     - 0
+     - pass
+     - 0
+     - 0
+     - 915,773 routed
+     - delays at clock gates, finer upper-metal fill, spare groups at macro pins and pad entries; SIGNOFF PASS, release 1.0
 
 Records
 -------
@@ -203,3 +214,4 @@ Records
 - `Probe 20 <20-spi-test-clock-probe.rst>`_: SPI test clock delay, and a tighter slew limit at global route
 - `Probe 21 <21-outline-probe.rst>`_: the frozen outline and the fixes at the causes of run 19's misses
 - `Run 21 <21-make-signoff.rst>`_: make signoff on the frozen outline
+- `Run 22 <22-make-signoff.rst>`_: make signoff with the closure fixes, release 1.0

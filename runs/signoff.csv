@@ -13,16 +13,16 @@ bield,bench_hits_lost,0
 bield,bench_readout_hits_per_kcycle,386
 bield,bench_sustained_cycles,19970
 bield,bench_triggers_dropped,19
-bield,cell_area_um2,915350
+bield,cell_area_um2,915773
 bield,core_area_um2,5.9068e+06
 bield,die_area_um2,9.67832e+06
 bield,excepted_endpoints,15014
 bield,exceptions,23
-bield,hold_slack_ns,0.083683
+bield,hold_slack_ns,0.028895
 bield,max_delays_ns,10
 bield,period_ns,10
-bield,power_mw,87.6409
-bield,setup_slack_ns,-0.115509
+bield,power_mw,87.6941
+bield,setup_slack_ns,0.077153
 bield,synth_cells,40427
 bield,timed_endpoints,43160
-bield,wire_length_um,4.90852e+06
+bield,wire_length_um,4.91195e+06

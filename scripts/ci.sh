@@ -42,6 +42,10 @@ step floorplan_fault make check-floorplan-fault
 step scan_shift make scan-check
 step scan_shift_fault make scan-check-fault
 
+# STUCK-AT SIMULATOR
+step stuck_at_case make stuck-at-case
+step stuck_at_fault make stuck-at-fault
+
 step mutant_equiv wait $proofs
 tail -3 build/bield/mutant_equiv.log
 step mutant_equiv_fault make mutant-equiv-fault
