@@ -168,7 +168,10 @@ Timed netlist
 ``make annotated-scan`` and ``make annotated-bench`` run the final netlist in
 Icarus with SDF written from the extracted parasitics (``flow/sdf.tcl``, one
 corner a session), at the slow and the fast corner. ``make signoff`` runs
-them beside the sign-off, with ``make annotated-completeness``.
+them beside the sign-off, with ``make annotated-completeness``,
+``annotated-faults`` and ``stuck-at``. They need the routed database, which
+CI does not build, so CI runs only the zero-delay shift simulation on the
+stitched database and the stuck-at simulator's small case.
 
 - The scan run (``tb/netlist_scan_tb.sv``) flushes zeros and ones through
   all 20 chains, shifts one random pattern, and then loads 8 random states,

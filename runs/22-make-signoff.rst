@@ -122,8 +122,9 @@ check that had finished passed except for this line::
 
 Setup is +0.077 ns at the slow corner in ``func`` and ``mbist``, and hold
 +0.029 ns at worst (``shift``, fast). DRC with the kit's extra rules took
-71 minutes and found nothing; Metal3 coverage in the window of run 21's
-miss is 27 % on the new fill.
+71 minutes and found nothing. Metal3 in the window of run 21's miss (800 um
+centred at 1600, 800) covers 26.9 %, the lowest of any window, measured on
+the merged GDS with the macros' own shapes counted.
 
 The release run beside it, on the same build folder and commit::
 
