@@ -303,7 +303,8 @@ read at the fast corner.
        spare repeaters laid along the channels. Run 23, before this, missed
        setup on 12 endpoints by up to 2.39 ns and the slew limit on 6 pins;
        run 24 meets setup, slew and capacitance in every mode with no cell
-       added. The placed-cell fallback of run 23 is not needed.
+       added. The placed-cell fallback of run 23 is not needed. Run 25
+       repeats it on the rebuilt release 1.0 (setup +0.093 ns).
      - sign-off slew, capacitance and timing of the revised database in
        every mode, and the what-if repeated on the routed ECO
    * - E5

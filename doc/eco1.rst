@@ -145,4 +145,8 @@ added, removed, moved or resized. Own checks on the ECO database:
 - ``make eco1-image``: the picture of the rerouted nets over the chip.
 
 Each has a fault target that must fail. The figures of the run that made the
-revised layout are in the run record of ECO 1.
+revised layout are in the run records of ECO 1: run 24 built it on release
+1.0's own database (run 22), and run 25, release 1.1, built it within one
+``make signoff`` from an empty build folder on the rebuilt release 1.0,
+where the stage found the same plan, the same 142 spares and the same 237
+nets, and both levels signed off.

@@ -6,7 +6,10 @@ ring, bond pads, seal ring and fill in a single GDS. ``make release`` packs
 the signed-off database of a run, its views and its sign-off report into
 ``build/release/`` for the assembly, test and board teams. Release 1.0 is
 the package of run 22, which sign-off passed with and without the release
-bars (see the release notes).
+bars (see the release notes). Release 1.1 is the package of run 25's ECO
+database, which ``make release-eco1`` packs into ``build/release-eco1/``
+with the same files; what differs for each team is under Release 1.1
+below.
 
 Package
 -------
@@ -95,6 +98,34 @@ release.
 Run 21's files, whose verdict was FAIL, were packed as a trial with
 ``RELEASE_VERDICTS="PASS OPEN FAIL"``. Release 1.0 was packed from run 22
 with the defaults, and its sizes and checksums are in the release notes.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 made on the metal layers from spare
+cells. ``make release-eco1`` packs it as ``make release`` packs release 1.0,
+from ``build/eco1`` and the ECO level's sign-off report
+(``build/signoff/bield-eco1/report.json``), with the same checks and the
+same file names. For each receiver:
+
+- Assembly and board: the die, the pads, the bond pads, the pad list, the
+  supplies and the keep-out are release 1.0's; ``pad_list.csv`` and
+  ``bield_top.lef`` are the same files, byte for byte. The GDS differs on
+  the metal and via layers only.
+- Firmware: ``ID`` reads 0xB1E2 (release 1.0: 0xB1E1), and
+  ``LINK_MASK`` at 0x19 masks links, one bit a link, reset to 0 by
+  ``rst_n``. The interface note states what a masked link's hits do. Every
+  other register, counter and the readout format are unchanged.
+- Test: ``scan_chains.txt`` is release 1.0's file: the same 20 chains of
+  6,034 flops. The eight ``LINK_MASK`` flops are spare flops whose scan mux
+  is the register's write enable, so they are on no chain. MBIST and its
+  pads are unchanged.
+- Timing: the Liberty views, SPEF and SDC are written from the ECO
+  database. Against the rebuilt release 1.0 of the same run, the views'
+  arcs moved by up to 0.071 ns at the slow corner, 0.044 ns at typical and
+  0.030 ns at fast: most on ``rst_n`` and ``link_data[3]`` against
+  ``link_clk``, whose clock-tree path grew by 0.038 ns beside the
+  rerouted nets. Use release 1.1's views with release 1.1.
 
 Pad list
 --------
@@ -429,8 +460,8 @@ integration notes.
 Known limitations
 -----------------
 
-Run 22 passed sign-off, and ``signoff/pending`` is empty. These limits of
-the checks remain:
+Runs 22 and 25 passed sign-off, and ``signoff/pending`` is empty. These
+limits of the checks remain, for both releases:
 
 - Sign-off's DRC and LVS take the SRAM macros and the kit's I/O cells, bond
   pads and ring fillers as black boxes. DRC does not count 989 markers of

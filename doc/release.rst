@@ -1,5 +1,184 @@
-Bield-EVB release 1.0
-=====================
+Bield-EVB releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 on the metal layers: the register
+``LINK_MASK`` at 0x19 and ``ID`` reading 0xB1E2 (the interface note gives
+both). It is the ECO database of run 25, made in one ``make signoff`` from an
+empty build folder, which rebuilt release 1.0, built the ECO on the rebuilt
+database and signed off both levels. Every base layer, the outline, the
+pads, the pins and the clock tree are those of the rebuilt release 1.0;
+142 spare cells carry the change.
+
+Run
+~~~
+
+- ``make signoff THREADS=8`` in a clean clone of e77e040 with an empty build
+  folder (147 minutes, exit status 0). The release commit is e77e040; the
+  next commit, 6bf2808, adds only the figures that the run recorded in
+  ``runs/signoff.csv``.
+- ``make release-eco1`` in the same clone and build folder, on 6bf2808.
+- ``signoff run signoff/bield_eco1.toml --release -j 8 --out
+  build/signoff-release-eco1`` there, beside ``signoff run
+  signoff/bield.toml --release -j 6 --out build/signoff-release`` on the
+  rebuilt release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, ECO level
+     - SIGNOFF PASS, 29 passed; not applicable: lock, rebuilt, levels,
+       faults, record
+   * - ``make signoff``, release 1.0 rebuilt
+     - SIGNOFF PASS, 28 passed; not applicable: lock, frozen, rebuilt,
+       levels, faults, record
+   * - ``signoff run signoff/bield_eco1.toml --release``
+     - SIGNOFF PASS, 30 passed with the release bars; record 29 of 29 figures compared; not applicable: lock, rebuilt, levels, faults
+   * - ``signoff run signoff/bield.toml --release``, release 1.0 rebuilt
+     - SIGNOFF PASS, 29 passed with the release bars; record 29 of 29; not applicable: lock, frozen, rebuilt, levels, faults
+   * - ``signoff run --only lock``, in the project checkout on 6bf2808
+     - lock 2 of 2 items passed (``bield``), 1 of 1 (``bield-eco1``)
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0 (run 22)
+     - Release 1.0 rebuilt (run 25)
+     - Release 1.1 (run 25)
+   * - setup slack, every mode and corner
+     - not negative
+     - +0.077 ns
+     - +0.096 ns
+     - +0.093 ns (``func``, ``mbist``, slow)
+   * - hold slack, every mode and corner
+     - not negative
+     - +0.029 ns
+     - +0.024 ns
+     - +0.020 ns (``shift``, fast)
+   * - clock-pin slew at typical, port skew
+     - 150 ps; 0.5 ns func, 1.2 ns test
+     - 97 ps; 0.95 ns
+     - 96 ps; 0.94 ns
+     - 96 ps; 0.94 ns
+   * - power, static IR drop (workload)
+     - drop 1.6 %
+     - 87.7 mW, 0.53 %
+     - 87.7 mW, 0.54 %
+     - 87.7 mW, 0.54 %
+   * - MBIST load, IR drop
+     - drop 1.6 %
+     - 59.8 mW, 0.49 %
+     - 59.8 mW, 0.49 %
+     - 59.8 mW, 0.49 %
+   * - cell area
+     - 
+     - 915,773 um2
+     - 915,958 um2
+     - 915,958 um2 (no cell added, moved, resized or removed)
+   * - spare cells used, left
+     - 
+     - 0, 588
+     - 0, 588
+     - 142 in 45 groups, 446
+   * - nets whose wires differ from release 1.0's
+     - 
+     - 
+     - 
+     - 273 (237 touched by the ECO stage)
+   * - DRC, LVS, antenna
+     - clean
+     - clean, 26 of 26, clean
+     - clean, 26 of 26, clean
+     - clean, 26 of 26, clean
+   * - frozen against release 1.0
+     - every item
+     - 
+     - 
+     - 11 of 11
+   * - sustained readout, hits lost
+     - 333 per 1000 cycles; 0
+     - 386; 0
+     - 386; 0
+     - 386; 0
+   * - coverage, mutants
+     - 90 %; 26 of 30, 14 of 20
+     - 98.7 %, 98.1 %; 26 of 30, 19 of 20
+     - as run 22
+     - 98.7 %, 98.2 %; 26 of 30, 19 of 20
+   * - MBIST and scan on the timed final netlist
+     - pass at slow and fast
+     - pass; 0 of 46,000 capture bits differ
+     - pass; 0 of 46,000
+     - pass; 0 of 46,000
+
+Package
+~~~~~~~
+
+``build/release-eco1/`` holds 316 MB. The pad list, the scan chain list and
+the LEF are release 1.0's files. Its ``SHA256SUMS``:
+
+.. code-block:: text
+
+   83c31c1ec73ac9930dafcf5b1ea6d121d89359d54f344b6ae6216d676c6f9109  bield_top.gds
+   ee832f3aada8968ee4b8f4e6026adb6472234bf1f5c69a4d8dc7e0b07bb43e50  bield_top.lef
+   b13098e709d56994684c6b4f3400093cbdd7e8d12b9618ba3c3f072dfe97e4dd  bield_top.v
+   1b30f4666b39ad2a53cd7aa7bb0bf9f35132da1cc2e3e3a7672a27e55aee8fcf  bield_top_capture.sdc
+   0e8091f7dff79eccf7f2805781141c98fd1d181dd915e937b4c8031440216508  bield_top_fast.lib
+   e862b519910aef729cefb4458bc1b9e652728d663c84c33b95ac2ce1ec51dd7a  bield_top_fast.spef
+   c69351c654160425875fe08f8672fa9a2d4308392092d9b73cef361326668829  bield_top_func.sdc
+   9382e9ff3f6693c13ba8ae99c0665d8a68119793a65d599416ef7164e6f732e9  bield_top_mbist.sdc
+   43e37432059cbf701fe005f43b4cd9e3766a6457f86c627d22d361bf61d2d3f5  bield_top_physical.v
+   8bdf31cd864ba1b33da063e6a880c83a32b2172620b9b7a4bfe669a183662163  bield_top_shift.sdc
+   4ab5e7ab69260ea4c64d00012cb9c4e5fb4429c2ebd16da3a0711e6ca802796e  bield_top_slow.lib
+   16e1b48affe94e400c69a654bddc683d6312c55d0a196ff14c739cc098f127cc  bield_top_slow.spef
+   4fbac03a3496d18d9a4804025ef892e73a9b415148afae84ba3af46925dfe39e  bield_top_typ.lib
+   d0ae6ee5a604efc14938527e8676433f393dd9ae78221fcbbe79abcf60962e41  bield_top_typ.spef
+   e61fa8980e1c0d6aff18fdf70a5237e5958cf2f1f097bfe5e0f980930660da01  pad_list.csv
+   d89d7c2ceabf60d962653e0759f9c0872a7a3529344125443ebaa04a42be753d  scan_chains.txt
+   2f135533b42975199ec21f2eba1a615698fc03cd76e11c984ef4ec95148b2c79  signoff_report.json
+
+The GDS digest equals the one that the ECO level's sign-off reports list for
+``build/eco1/final.gds``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0, and:
+
+- The eight ``LINK_MASK`` flops are off the scan chains, because the
+  spare flop's scan mux serves as the register's write enable. They are
+  reset by ``rst_n`` and written by SPI; scan does not observe or control
+  them.
+- The hold slack of their data in ``shift`` at the fast corner is
+  +0.020 ns, the smallest of the chip.
+- The ECO takes 142 of the 588 spare cells; 446 remain, and the farthest
+  standard cell lies 774 um from a spare group that the ECO left untouched.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of e77e040 or later, with ``build/`` empty or a link to
+an empty folder::
+
+  make signoff THREADS=8
+  make release-eco1
+  signoff run signoff/bield_eco1.toml --release --out build/signoff-release-eco1
+
+A rebuild repeats release 1.0's stages up to the spare cells byte for byte;
+the clock tree stage can flip a few cells, so later figures move by a few
+tens of picoseconds (README, Rebuilds).
+
+Release 1.0
+-----------
 
 Release 1.0 is the chip of run 22: the event builder with its eight link
 inputs, the banked linked-list hit store, triggered readout, SPI, MBIST and
@@ -7,7 +186,7 @@ full scan, taken flat with its 90-pad ring to a merged GDS in IHP SG13G2 on
 the 3,111 um die. Sign-off passed with and without the release bars.
 
 Run
----
+~~~
 
 - ``make signoff THREADS=8`` in a clean clone with an empty build folder,
   first on commit ff0098d, moved to 7b3dbbc before its checks, and started
@@ -42,7 +221,7 @@ rules for a design of over 10,000 cells; the DRC of ``make signoff`` ran
 them and passed.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +273,7 @@ Figures
      - 35.4 % (8 patterns), 76.8 % (1,024 random)
 
 Package
--------
+~~~~~~~
 
 ``build/release/`` holds 315 MB. Its ``SHA256SUMS``:
 
@@ -122,7 +301,7 @@ The GDS digest equals the one that both sign-off reports list for
 ``build/bield/final.gds``. The pad list equals ``doc/pad_list.csv``.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 The hand-off note lists them under Known limitations. In short, the SRAM
 macros and the kit's I/O cells are black boxes to DRC and LVS, the pads'
@@ -130,7 +309,7 @@ own supplies are not analysed, the memory-fault run on the final netlist is
 zero-delay, and there are no deterministic scan patterns.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of 12a645e, with ``build/`` empty or a link to an
 empty folder::
@@ -140,4 +319,7 @@ empty folder::
   signoff run signoff/bield.toml --release --out build/signoff-release
 
 At a fixed thread count the placement of run 22 repeated run 21's to the
-picosecond. The digests of a rebuild have not been compared with these.
+picosecond. Run 25 rebuilt release 1.0 from e77e040: its stages gave run
+22's files byte for byte up to the spare cells, and differ from the clock
+tree stage on (three cells flipped), so its GDS digest is not the one
+above; it signed off with setup +0.096 ns and hold +0.024 ns.

@@ -243,5 +243,6 @@ faults not applicable.
 
 Not run: ``make signoff`` from an empty build folder, which release 1.1
 needs (release 1.0 rebuilt, the ECO on the rebuild, both signed off); it is
-the project's own row in ``signoff/pending``. The stage script committed
+the project's own row in ``signoff/pending``. Run 25 has since made it
+(release 1.1). The stage script committed
 after this run differs from the copy that made e10 in comments only.

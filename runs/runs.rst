@@ -217,6 +217,17 @@ Records of the runs follow the table, newest last.
      - 0
      - 915,773 (unchanged)
      - revision 1.1 from 142 spares, the stage rewritten on route distances, placement by loads and chains within antenna reach; SIGNOFF PASS, 0 antenna nets
+   * - 25
+     - e77e040
+     - make signoff from empty, both levels, release 1.1
+     - 49,404 routed; ECO none added
+     - +0.096; ECO +0.093
+     - 0
+     - +0.024; ECO +0.020
+     - 0
+     - 0
+     - 915,958 routed (ECO unchanged)
+     - release 1.0 rebuilt (3 cells flipped at the clock tree) and ECO 1 on it with the same 142 spares and 237 nets; SIGNOFF PASS at both levels, release 1.1
 
 Records
 -------
@@ -239,3 +250,4 @@ Records
 - `Run 22 <22-make-signoff.rst>`_: make signoff with the closure fixes, release 1.0
 - `Run 23 <23-eco1.rst>`_: ECO 1 (revision 1.1) on release 1.0's database
 - `Run 24 <24-eco1.rst>`_: ECO 1 again, timing on spares
+- `Run 25 <25-release-1.1.rst>`_: make signoff from an empty build folder, release 1.1

@@ -1,62 +1,63 @@
 # Bield-EVB
 
-## Revision 1.1 (ECO 1): signed off on spares, not yet released
+## Releases
 
-Revision 1.1 adds the register `LINK_MASK` at 0x19 (one bit a link; a
-masked link's hits are taken and discarded uncounted) and reads `ID` as
-0xB1E2. It is a metal-only ECO on release 1.0's signed-off database (run 22,
-SHA-256 `10b02f5c...`), built from the spare cells placed with the release:
-no cell is added, moved, resized or removed, and every base layer stays
-(`doc/eco1.rst`, run record `runs/24-eco1.rst`). Its RTL and testbench are
-patches in `eco/`, applied by make to copies under `build/eco1`. The frozen
-RTL, the flow of release 1.0 and its rebuild are unchanged.
-
-Sign-off of the ECO database (run 24, `signoff run signoff/bield_eco1.toml
--j 8 --record` in the checkout on commit da35a5a, with release 1.0's run 22
-database in `build/bield`): **SIGNOFF PASS**, 30 checks passed (rebuilt,
-levels, faults and record not applicable, since `--record` wrote the
-figures). `signoff/pending` held no row for the level.
-
-| Target | Limit | Run 23 | Run 24 |
+| Release | Chip | Made by | Verdicts |
 |---|---|---|---|
-| Setup, every mode and corner | not negative | -2.390 ns, 12 endpoints | +0.071 ns (func and mbist, slow; a release path, +0.077 in run 22) |
-| Hold, every mode and corner | not negative | +0.029 ns | +0.016 ns (shift, fast: a `LINK_MASK` flop's data from the SPI request flops) |
-| Slew, capacitance, fanout | within limits | 9 pins over | pass |
-| Antenna | no violation | 2 nets | 0 |
+| 1.1 | release 1.0 with ECO 1 on the metal layers: register `LINK_MASK` at 0x19, `ID` reads 0xB1E2 | run 25: one `make signoff THREADS=8` from an empty build folder in a clean clone of e77e040, then `make release-eco1` and `signoff run signoff/bield_eco1.toml --release` | `make signoff`: **SIGNOFF PASS** at both levels (release 1.0 rebuilt: 28 checks; ECO 1 on it: 29 checks); `--release`: **SIGNOFF PASS**, 30 checks (record 29 of 29); `make release-eco1` packed it |
+| 1.0 | the event builder, flat with its 90-pad ring | run 22: `make signoff` on 12a645e, `make release`, `signoff run signoff/bield.toml --release` | **SIGNOFF PASS**, 28 checks; `--release`: **SIGNOFF PASS**, 29 checks |
+
+The figures below come from run 25 for release 1.1 (`runs/25-release-1.1.rst`)
+and from run 22 for release 1.0 (`runs/22-make-signoff.rst`). `signoff/pending`
+holds no row. The release notes (`doc/release.rst`) give each package's
+checksums, the hand-off note (`doc/handoff.rst`) its contents.
+
+## Release 1.1 (ECO 1)
+
+Release 1.1 adds the register `LINK_MASK` at 0x19 (one bit a link; a
+masked link's hits are taken and discarded uncounted) and reads `ID` as
+0xB1E2; the rest of the register map, the counters and the readout format
+are release 1.0's (`doc/interface.rst`). It is a metal-only ECO on release
+1.0's signed-off database, built from the spare cells placed with the
+release: no cell is added, moved, resized or removed, and every base layer
+stays (`doc/eco1.rst`). Its RTL and testbench are patches in `eco/`,
+applied by make to copies under `build/eco1`. The frozen RTL, the flow of
+release 1.0 and its rebuild are unchanged.
+
+Run 25 made both levels in one `make signoff THREADS=8` from an empty build
+folder on commit e77e040 (147 minutes): release 1.0 rebuilt and signed off
+again (**SIGNOFF PASS**, 28 checks), then ECO 1 on that rebuilt database
+(SHA-256 `e428718e...`) and its sign-off (**SIGNOFF PASS**, 29 checks; lock
+not applicable in a clean clone, and passing in the checkout). `make
+release-eco1` packed the ECO database, and `signoff run
+signoff/bield_eco1.toml --release` on it gave **SIGNOFF PASS**, 30 checks with the release bars (the record compared: 29 of 29 figures within 2 % of run 25's own; lock, rebuilt, levels and faults not applicable).
+
+| Target | Limit | Run 24 (ECO on run 22's database) | Run 25 (release 1.1) |
+|---|---|---|---|
+| Setup, every mode and corner | not negative | +0.071 ns | +0.093 ns (func and mbist, slow; a release path, +0.096 in the rebuilt release) |
+| Hold, every mode and corner | not negative | +0.016 ns | +0.020 ns (shift, fast: a `LINK_MASK` flop's data from the SPI request flops) |
+| Slew, capacitance, fanout | within limits | pass | pass |
+| Antenna | no violation | 0 | 0 |
 | DRC, LVS | clean | clean, 26 of 26 | clean (0 markers with the kit's rules), 26 of 26 |
 | Frozen against release 1.0 | ports, pins, outline, placement, base layers, clock tree, supply metals | 11 of 11 | 11 of 11 |
-| Cells added, moved, resized, removed (goals of the level) | 0 | 0, 0, 0, 5 | 0, 0, 0, 0 |
-| Equivalence, RTL, gate simulation, bench | pass | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 |
-| Coverage, mutants on the revised RTL | 90 %; 85 % and 70 % | as release 1.0 | 98.7 % lines, 98.2 % branches; 26 of 30, 19 of 20 control |
+| Cells added, moved, resized, removed (goals of the level) | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Equivalence, RTL, gate simulation, bench | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 | 6 of 6, 6 of 6, 24 of 24, 17 of 17 |
+| Coverage, mutants on the revised RTL | 90 %; 85 % and 70 % | 98.7 %, 98.2 %; 26 of 30, 19 of 20 | 98.7 % lines, 98.2 % branches; 26 of 30, 19 of 20 control |
 | Sustained readout, hits lost | 333, 0 | 386, 0 | 386, 0 |
-| Static IR drop | 1.6 % | 0.53 % | 0.54 % at 87.7 mW; 0.49 % at the MBIST load, 59.9 mW (own) |
-| Spares used and left (own) | every unused spare tied | 126 in 65 groups; 462 left; check failed on dont_touch | 142 in 45 groups; 446 left, 53 groups untouched; pass; farthest cell 774 um from an untouched group |
+| Static IR drop | 1.6 % | 0.54 % | 0.54 % at 87.7 mW; 0.49 % at the MBIST load, 59.8 mW (own) |
+| Spares used and left (own) | every unused spare tied | 142 in 45 groups, 446 left | 142 in 45 groups (45 for the cones, 97 repeaters); 446 left, 53 groups untouched; farthest cell 774 um from an untouched group |
+| Nets rerouted | | 237 touched, 265 differ | 237 touched by the stage, 273 whose wires differ from release 1.0's |
 | Timed ECO netlist, MBIST and scan (own) | pass at slow and fast | pass | pass; capture 0 of 46,000 bits differ at each corner |
-| Reset, completeness, readout margins (own) | pass | pass | pass; `LINK_MASK` reads 0 after `rst_n`; 6,034 of 6,132 flops on the chains, the 8 `LINK_MASK` flops off them; `ro_data` setup 1.098 ns, hold 1.191 ns |
+| Reset, completeness, readout margins (own) | pass | pass | pass; `LINK_MASK` reads 0 after `rst_n`; 6,034 of 6,132 flops on the chains, the 8 `LINK_MASK` flops off them; `ro_data` setup 1.074 ns, hold 1.200 ns (slow) |
 
-The stage was rewritten after run 23 (`runs/24-eco1.rst`): distances are
-taken round the banks, the gates are placed by their loads and improved on
-wire plus register-to-target path length, the SPI request flops are read
-behind the release's own hold delays, and long nets go through chains of
-spare repeaters within each input's antenna reach. The ECO takes 142
-spares (45 for the cones, 97 repeaters); the stage touched 237 nets, and sign-off counts 265 whose wires
-differ from release 1.0's. The hold margin on the new flops' data in shift
-is thin (+0.016 ns at the fast corner) but passes.
+On the rebuilt database the ECO stage found the same cones, the same 142
+spares and the same 237 nets as in run 24, by query, and routed them with
+no antenna net left. The hold margin on the new flops' data in shift stays
+thin (+0.020 ns at the fast corner) but passes.
 
-Release 1.1 is not made. `make release-eco1` packs the signed-off database
-into `build/release-eco1`, and `signoff run signoff/bield_eco1.toml
---release` on the same database gives **SIGNOFF PASS**, 31 checks passed
-with the release bars (the record compared: 29 of 29 figures within 2 % of
-run 24's; rebuilt, levels and faults not applicable). What must come before
-release 1.1, one `make signoff` from an empty build folder (release 1.0
-rebuilt, then the ECO on the rebuild, both signed off, about five hours),
-was not run; it is the project's own row in `signoff/pending`. Since a rebuild's clock tree differs from run 22's
-(see Rebuilds), the ECO on a rebuild starts from another database, and its
-sign-off is not yet known.
+![ECO 1 rerouted nets](doc/images/eco1_nets_run25.png)
 
-![ECO 1 rerouted nets](doc/images/eco1_nets_run24.png)
-
-*The 237 nets that ECO 1 rerouted, over the chip, from run 24's database
+*The 237 nets that ECO 1 rerouted, over the chip, from run 25's database
 (`flow/eco1_image.tcl`, `make eco1-image`); every other wire, the supply grid and the fill are left
 out. The decode, the read muxes and the eight `LINK_MASK` flops stand in
 the spare groups of the SPI corner (south-west); the eight mask bits climb
@@ -79,7 +80,12 @@ The lock is compared only from the project's own checkout, so both runs
 in the clean clone read it as not applicable; `signoff run
 signoff/bield.toml --only lock` passes on the same commit in the checkout.
 How the run was made, and what was kept between its two passes, is in
-`runs/22-make-signoff.rst`. `signoff/pending` holds no row for release 1.0.
+`runs/22-make-signoff.rst`.
+
+Release 1.0 still rebuilds and signs off from the commit of release 1.1:
+run 25's first level is that rebuild (**SIGNOFF PASS**, 28 checks, setup
++0.096 ns, hold +0.024 ns; `signoff run signoff/bield.toml --release` on
+it: **SIGNOFF PASS**, 29 checks). The package of release 1.0 stays run 22's.
 
 ![Routed chip](doc/images/routed_run22.png)
 
@@ -99,14 +105,20 @@ follows the session's memory addresses, so six runs of that stage on one
 input gave five databases, differing in the orientation of up to six cells
 (five clock trunk buffers and a hold cell). Routing and the flow's ECO
 repeat exactly from the same input, but every later stage follows the
-flipped cells. Two rebuilds so far moved setup by +0.017 ns (sign-off, on
-another machine: +0.094 against +0.077 ns) and by -0.072 ns (the flow's own
-figure after its functional ECO), hold by -0.004 ns and the cell area by
-0.01 %. A rebuild can therefore land about 0.1 ns either side of run 22's
-setup slack, and could miss where run 22 passed by 0.077 ns. ECO 1 starts
-from run 22's own database, never from a rebuild. In the project's own
-files, the stage digests now sort file names in the C locale, and the merged
-GDS carries no time stamps, so the same layout gives the same file.
+flipped cells. Three rebuilds so far moved setup by +0.017 ns (sign-off, on
+another machine: +0.094 against +0.077 ns), by -0.072 ns (the flow's own
+figure after its functional ECO) and by +0.019 ns (run 25, sign-off:
++0.096 ns, with three cells flipped), hold by -0.004 and -0.005 ns and the
+cell area by 0.01 and 0.02 %. A rebuild can therefore land about 0.1 ns
+either side of run 22's setup slack, and could miss where run 22 passed by
+0.077 ns. In run 25 the flow's functional ECO ended 0.088 ns short of run
+22's figure (-0.034 against +0.054 ns) and its last round, which keeps
+0.2 ns in hand, recovered it. The ECO stage of release 1.1 finds its
+spares, cones and nets by query and records the digest of the database
+that it starts from, so it runs on a rebuild as on run 22's database: in
+run 25 it used the same spares and rerouted the same nets. In the project's
+own files, the stage digests sort file names in the C locale, and the
+merged GDS carries no time stamps, so the same layout gives the same file.
 
 ## Design
 
@@ -170,6 +182,12 @@ To rebuild release 1.0 from a clean checkout of its commit:
 
     mkdir -p build && make signoff THREADS=8 && make release
     signoff run signoff/bield.toml --release --out build/signoff-release
+
+The same `make signoff` on the commit of release 1.1 (e77e040 or later)
+rebuilds release 1.0 and then release 1.1 on it; then:
+
+    make release-eco1
+    signoff run signoff/bield_eco1.toml --release --out build/signoff-release-eco1
 
 Short excerpts of the sign-off output are in the run records under `runs/`.
 
