@@ -156,7 +156,7 @@ Those of release 1.0, and:
 
 - The eight ``LINK_MASK`` flops are off the scan chains, because the
   spare flop's scan mux serves as the register's write enable. They are
-  reset by ``rst_n`` and written by SPI; scan does not observe or control
+  reset by ``rst_n`` and written by SPI; scan can neither load nor unload
   them.
 - The hold slack of their data in ``shift`` at the fast corner is
   +0.020 ns, the smallest of the chip.
