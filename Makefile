@@ -36,7 +36,7 @@ include eco/eco.mk
 
 # SIGN-OFF
 # Rebuilds every stage of release 1.0 to the merged GDS, then ECO 1 on its
-# final database, runs the own checks of both levels and signs off both,
+# final database once that is shown to be release 1.0's own (eco/eco.mk), runs the own checks of both levels and signs off both,
 # recording their figures in runs/signoff.csv. The release sign-off starts as
 # soon as its GDS is merged and runs beside the ECO, so the two records are
 # written far apart. MBIST and scan on the annotated final netlists run
@@ -46,6 +46,7 @@ signoff:
 	$(MAKE) final
 	status=0; \
 	signoff run signoff/bield.toml -j $(THREADS) --record > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
+	$(MAKE) rebuild-compare || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) scan-check SCAN_DB=build/bield/final.odb || status=1; \
@@ -54,6 +55,7 @@ signoff:
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
 	$(MAKE) eco1 || status=1; \
+	$(MAKE) eco1-base-fault || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	( failed=0; for check in bench scan completeness faults; do $(MAKE) annotated-$$check || failed=1; done; \
 	  $(MAKE) stuck-at || failed=1; \

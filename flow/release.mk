@@ -20,8 +20,9 @@ RELEASE_INPUTS := $(BUILD)/final.odb $(BUILD)/final.gds \
 
 .PHONY: release pad-list
 
-# NETLISTS
-# Both netlists carry the supply pins. The physical-only cells are found by
+# NETLISTS AND DEF
+# The DEF is written from the database in the package. Both netlists carry the
+# supply pins. The physical-only cells are found by
 # their LEF class, and each netlist is counted back against the database.
 define release_netlists
 read_db $::env(RELEASE_DB)
@@ -38,6 +39,7 @@ foreach lib [[ord::get_db] getLibs] {
 
 set full $::env(RELEASE_DIR)/bield_top_physical.v
 set logical $::env(RELEASE_DIR)/bield_top.v
+write_def $::env(RELEASE_DIR)/bield_top.def
 write_verilog -include_pwr_gnd $full
 write_verilog -include_pwr_gnd -remove_cells $physical $logical
 
@@ -115,6 +117,7 @@ release:
 	rm -rf $(RELEASE).tmp
 	mkdir -p $(RELEASE).tmp
 	cp $(BUILD)/final.gds $(RELEASE).tmp/bield_top.gds
+	cp $(BUILD)/final.odb $(RELEASE).tmp/bield_top.odb
 	cp $(RELEASE_VIEWS)/bield_top.lef $(RELEASE).tmp/
 	for corner in slow typ fast; do cp $(RELEASE_VIEWS)/bield_top_$$corner.lib $(RELEASE).tmp/ || exit 1; done
 	for mode in func mbist shift capture; do cp $(RELEASE_VIEWS)/bield_top_$$mode.sdc $(RELEASE).tmp/ || exit 1; done
@@ -132,6 +135,30 @@ release:
 	rm -rf $(RELEASE)
 	mv $(RELEASE).tmp $(RELEASE)
 	ls -l $(RELEASE)
+
+# RELEASE 1.0'S PACKAGE WITH ITS DATABASE
+# From release 1.1.1 on a package carries its final database and DEF, so that
+# the next change starts from the package. Release 1.0's package
+# (RELEASE10_PACKAGE, as run 22's make release wrote it) gains them here from
+# RELEASE10_DB and RELEASE10_DEF, each taken only with release 1.0's recorded
+# digest (eco/release-1.0.sha256). The package's own files must still match
+# its SHA256SUMS, its GDS must be release 1.0's, and their lines stay as they
+# are: the new list is the old one with the two files added.
+RELEASE10_PACKAGE ?= build/release
+RELEASE10_DEF ?= $(BUILD)/final.def
+.PHONY: release-1.0-database
+
+release-1.0-database:
+	cd $(RELEASE10_PACKAGE) && sha256sum --quiet --strict -c SHA256SUMS
+	bash scripts/release_base.sh $(RELEASE10_DIGESTS) final.gds $(RELEASE10_PACKAGE)/bield_top.gds
+	bash scripts/release_base.sh $(RELEASE10_DIGESTS) final.odb $(RELEASE10_DB) $(RELEASE10_PACKAGE)/bield_top.odb
+	bash scripts/release_base.sh $(RELEASE10_DIGESTS) final.def $(RELEASE10_DEF) $(RELEASE10_PACKAGE)/bield_top.def
+	cd $(RELEASE10_PACKAGE) && sha256sum $$(ls | grep -v '^SHA256SUMS') > SHA256SUMS.new && \
+	  grep -v -x -F -f SHA256SUMS SHA256SUMS.new | awk '{ print $$2 }' > SHA256SUMS.added && \
+	  test "$$(cat SHA256SUMS.added)" = "$$(printf 'bield_top.def\nbield_top.odb')" && \
+	  test "$$(grep -v -x -F -f SHA256SUMS.new SHA256SUMS | wc -l)" -eq 0 && \
+	  mv SHA256SUMS.new SHA256SUMS && rm SHA256SUMS.added
+	cat $(RELEASE10_PACKAGE)/SHA256SUMS
 
 # PAD LIST
 pad-list:

@@ -8,12 +8,14 @@ odb = "build/eco1/final.odb"
 gds = "build/eco1/final.gds"
 
 # METAL-ONLY CHANGE
-# Release 1.0's final database is the start. Every cell keeps its master and
-# place, so the base layers, the pad ring, the pins and the clock tree stay.
-# Signal routing changes on Metal1 to Metal5 and their vias; the supply grid
-# on the two top metals stays as it is.
+# Release 1.0's own final database (run 22) is the start: make copies it to
+# build/eco1/base/ only when its SHA-256 is the one recorded in
+# eco/release-1.0.sha256, so this table compares with no other. Every cell
+# keeps its master and place, so the base layers, the pad ring, the pins and
+# the clock tree stay. Signal routing changes on Metal1 to Metal5 and their
+# vias; the supply grid on the two top metals stays as it is.
 [frozen]
-start = "build/bield/final.odb"
+start = "build/eco1/base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "ECO 1 adds LINK_MASK and the revised ID from spare cells and new metal only"
