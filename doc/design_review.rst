@@ -354,3 +354,23 @@ read at the fast corner.
        layout's structure.
      - case ``spi`` of the revision (``ID`` 0xB1E2), equivalence of the
        revised netlist
+   * - E9
+     - Release 1.1 was built on run 25's rebuild of release 1.0
+       (``e428718e...``), not on release 1.0's own database (run 22,
+       ``10b02f5c...``). The rebuild's clock tree stage had left three
+       cells in another orientation, and its functional ECO other repair
+       cells (cell area 915,958 against 915,773 um2). The frozen table
+       compared the ECO with that rebuild, so its 11 of 11 said nothing
+       about release 1.0's masks, and a fab holding those masks could not
+       use release 1.1.
+     - blocker
+     - Release 1.1 is withdrawn. The clock tree stage sets every standard
+       cell to release 1.0's mirroring, so that a rebuild gives run 22's
+       files byte for byte; the ECO starts only from a database whose
+       SHA-256 is release 1.0's, and so does its frozen table; packages
+       carry their database and DEF. Release 1.1.1 is the same change on
+       release 1.0's own database (ECO 1, Start database).
+     - ``make rebuild-compare`` in ``make signoff`` (every stage against run
+       22's digests), the digest check before the ECO stage with its fault
+       case (``make eco1-base-fault``: one cell flipped, refused), the
+       frozen table of the revised level against the checked copy

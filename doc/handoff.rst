@@ -6,10 +6,13 @@ ring, bond pads, seal ring and fill in a single GDS. ``make release`` packs
 the signed-off database of a run, its views and its sign-off report into
 ``build/release/`` for the assembly, test and board teams. Release 1.0 is
 the package of run 22, which sign-off passed with and without the release
-bars (see the release notes). Release 1.1 is the package of run 25's ECO
-database, which ``make release-eco1`` packs into ``build/release-eco1/``
-with the same files; what differs for each team is under Release 1.1
-below.
+bars (see the release notes); from release 1.1.1 on it also carries its
+final database and DEF. Release 1.1.1 is the package of run 26's ECO
+database, ECO 1 built on release 1.0's own database, which ``make
+release-eco1`` packs into ``build/release-eco1/`` with the same files; what
+differs for each team is under Release 1.1.1 below. Release 1.1 (run 25)
+is withdrawn: it was built on a rebuild of release 1.0 whose base layers
+differ from release 1.0's.
 
 Package
 -------
@@ -29,6 +32,11 @@ Package
      - netlist with supply pins and every instance of the database
    * - ``bield_top.lef``
      - abstract of the chip
+   * - ``bield_top.odb``
+     - the signed-off OpenROAD database, the start of the next change
+       (from release 1.1.1 on; added to release 1.0's package)
+   * - ``bield_top.def``
+     - the same layout in DEF, written from that database
    * - ``bield_top_slow.lib``, ``bield_top_typ.lib``, ``bield_top_fast.lib``
      - timing models in the ``func`` mode at 1.08 V 125 C, 1.20 V 25 C and
        1.32 V -40 C
@@ -71,6 +79,9 @@ files and rebuilds nothing. It stops with an error when:
   and ``IOVSS``;
 - the pad list cannot be made (see below).
 
+The package holds the database itself (``bield_top.odb``) and a DEF that
+the netlist session writes from it (``bield_top.def``).
+
 The package is assembled in ``build/release.tmp/`` and renamed once it is
 complete, so a failed run leaves the previous package untouched. The target
 also copies the pad list to ``doc/pad_list.csv``, which is committed with the
@@ -94,6 +105,26 @@ release.
    * - ``RELEASE_VERDICTS``
      - ``PASS``
      - verdicts accepted
+
+Starting a change
+-----------------
+
+A change to a release starts from that release's own database, never from
+a rebuild of it: its masks are the ones a fab holds. The database is
+``bield_top.odb`` in the release's package, and its SHA-256 is in the
+package's ``SHA256SUMS`` and in the release notes. For a change to release
+1.0 the project checks this itself: ``eco/release-1.0.sha256`` records
+release 1.0's digests, and ``make eco1`` (or any later ECO built the same
+way) copies ``RELEASE10_DB`` to its start only when the digest matches, so
+either a rebuild that gives release 1.0's database byte for byte (``make
+final``; ``make rebuild-compare`` shows that it does) or the package's
+``bield_top.odb`` serves:
+
+    make eco1 RELEASE10_DB=PACKAGE/bield_top.odb RELEASE10_CHAINS=PACKAGE/scan_chains.txt
+
+A change to release 1.1.1 starts from release 1.1.1's ``bield_top.odb``,
+whose digest is in its release notes. Release 1.1's package has no
+database and must not be used as a start.
 
 Run 21's files, whose verdict was FAIL, were packed as a trial with
 ``RELEASE_VERDICTS="PASS OPEN FAIL"``. Release 1.0 was packed from run 22

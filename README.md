@@ -218,24 +218,27 @@ Icarus Verilog, g++ (CI installs Debian's `g++` when missing), KLayout and the I
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI sequence: sign-off of lock, design, bench, coverage and mutants; the memory-fault MBIST run and the mutant proofs; the flow through global placement and scan stitching with its checks; early sign-off on the stitched database; the floorplan rules, the scan shift simulation and the stuck-at simulator's small case, each with its fault case |
+| `make test` | the CI sequence: sign-off of lock, design, bench, coverage and mutants; the release digest check on its small case, with its fault; the memory-fault MBIST run and the mutant proofs; the flow through global placement and scan stitching with its checks; early sign-off on the stitched database; the floorplan rules, the scan shift simulation and the stuck-at simulator's small case, each with its fault case |
 | `make place` | synthesis through placement into `build/bield/` (stages rerun only when their inputs' content changes) |
 | `make model` | both protocol models, outside CI |
 | `make cases` | regenerate `tests/cases/` from the reference model |
-| `make signoff` | `make final` (every stage, the ECO rounds included), the own layout checks, scan shift, four-state reset, forwarded-clock margins, hand-off views, the MBIST IR load, MBIST and scan on the timed final netlist and the whole sign-off run; then revision 1.1 on that database (`make eco1`, `make eco1-checks`, the timed ECO netlist) and its whole sign-off; both record their figures in `runs/signoff.csv` |
+| `make signoff` | `make final` (every stage, the ECO rounds included), `make rebuild-compare`, the own layout checks, scan shift, four-state reset, forwarded-clock margins, hand-off views, the MBIST IR load, MBIST and scan on the timed final netlist and the whole sign-off run; then revision 1.1 on that database once its digest is release 1.0's (`make eco1`, `make eco1-base-fault`, `make eco1-checks`, the timed ECO netlist) and its whole sign-off; both record their figures in `runs/signoff.csv` |
 | `make mbist-faults` | MBIST against stuck-at and coupling faults in the SRAM models, outside the sign-off bench |
 | `make mutant-equiv` | proofs that the three equivalent mutants are equivalent |
 | `make annotated-bench`, `annotated-scan`, `annotated-completeness` | MBIST, the scan chains and capture patterns on the final netlist with SDF at slow and fast, and the flops on the chains |
 | `make annotated-faults` | the six memory faults on the final netlist (Verilator, no SDF) |
 | `make stuck-at` | stuck-at coverage of the capture cycle on the synthesized netlist |
-| `make release` | the hand-off package from the signed-off database, with the pad list and checksums (`doc/handoff.rst`) |
+| `make release` | the hand-off package from the signed-off database, with the database, its DEF, the pad list and checksums (`doc/handoff.rst`) |
 | `make views` | hand-off views into `build/bield/views/`: GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty view for each corner |
 | `make routed-image` | the picture of the routed chip |
 | `make eco1-sources`, `eco1-bench` | the patched RTL and testbench of revision 1.1 under `build/eco1`, and its bench |
-| `make eco1` | revision 1.1: synthesis of the patched RTL, the cone plan (`scripts/eco_cones.py`), the ECO stage on `build/bield/final.odb` (`flow/eco1.tcl`) and its GDS |
+| `make eco1` | revision 1.1: synthesis of the patched RTL, the cone plan (`scripts/eco_cones.py`), the ECO stage (`flow/eco1.tcl`) on release 1.0's own database and its GDS; `RELEASE10_DB` may name a package's `bield_top.odb` |
+| `make eco1-base` | copies `RELEASE10_DB` (default `build/bield/final.odb`) to `build/eco1/base/`, the ECO's start, only if its SHA-256 is release 1.0's (`eco/release-1.0.sha256`); `make eco1-base-fault` must see a copy with one cell flipped refused |
+| `make rebuild-compare` | each file of `build/bield`, synthesis to GDS, against run 22's digests (`eco/release-1.0-stages.sha256`); fails on any that differs |
 | `make eco1-checks` | the own checks of the ECO database: spares used and left, reset, forwarded-clock margins, views, MBIST IR load |
 | `make eco1-annotated-bench`, `-scan`, `-completeness` | MBIST and scan on the timed ECO netlist at slow and fast, and the flops on the chains |
 | `make eco1-image` | the picture of the nets that the ECO rerouted, over the chip |
 | `make release-eco1` | the package of revision 1.1 |
+| `make release-1.0-database` | adds the final database and DEF to release 1.0's package (`RELEASE10_PACKAGE`), each only with release 1.0's digest, its other files unchanged |
 
 `build/` may be a link to a folder elsewhere, and is never committed.
