@@ -13,19 +13,19 @@ bield,bench_hits_lost,0
 bield,bench_readout_hits_per_kcycle,386
 bield,bench_sustained_cycles,19970
 bield,bench_triggers_dropped,19
-bield,cell_area_um2,915958
+bield,cell_area_um2,915773
 bield,core_area_um2,5.9068e+06
 bield,die_area_um2,9.67832e+06
 bield,excepted_endpoints,15014
 bield,exceptions,23
-bield,hold_slack_ns,0.024428
+bield,hold_slack_ns,0.028895
 bield,max_delays_ns,10
 bield,period_ns,10
-bield,power_mw,87.6796
-bield,setup_slack_ns,0.095655
+bield,power_mw,87.6941
+bield,setup_slack_ns,0.077153
 bield,synth_cells,40427
 bield,timed_endpoints,43160
-bield,wire_length_um,4.91422e+06
+bield,wire_length_um,4.91195e+06
 bield-eco1,bench_bank0_accesses_per_kcycle,156
 bield-eco1,bench_bank1_accesses_per_kcycle,155
 bield-eco1,bench_bank2_accesses_per_kcycle,157
@@ -40,16 +40,16 @@ bield-eco1,bench_hits_lost,0
 bield-eco1,bench_readout_hits_per_kcycle,386
 bield-eco1,bench_sustained_cycles,19970
 bield-eco1,bench_triggers_dropped,19
-bield-eco1,cell_area_um2,915958
+bield-eco1,cell_area_um2,915773
 bield-eco1,core_area_um2,5.9068e+06
 bield-eco1,die_area_um2,9.67832e+06
 bield-eco1,excepted_endpoints,15078
 bield-eco1,exceptions,23
-bield-eco1,hold_slack_ns,0.020472
+bield-eco1,hold_slack_ns,0.016339
 bield-eco1,max_delays_ns,10
 bield-eco1,period_ns,10
-bield-eco1,power_mw,87.7361
-bield-eco1,setup_slack_ns,0.093094
+bield-eco1,power_mw,87.7498
+bield-eco1,setup_slack_ns,0.071197
 bield-eco1,synth_cells,41052
 bield-eco1,timed_endpoints,43256
-bield-eco1,wire_length_um,4.97171e+06
+bield-eco1,wire_length_um,4.96952e+06
