@@ -130,19 +130,21 @@ Run 21's files, whose verdict was FAIL, were packed as a trial with
 ``RELEASE_VERDICTS="PASS OPEN FAIL"``. Release 1.0 was packed from run 22
 with the defaults, and its sizes and checksums are in the release notes.
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 is release 1.0 with ECO 1 made on the metal layers from spare
-cells. ``make release-eco1`` packs it as ``make release`` packs release 1.0,
-from ``build/eco1`` and the ECO level's sign-off report
-(``build/signoff/bield-eco1/report.json``), with the same checks and the
-same file names. For each receiver:
+Release 1.1.1 is release 1.0 with ECO 1 made on the metal layers from spare
+cells, on release 1.0's own database. ``make release-eco1`` packs it as
+``make release`` packs release 1.0, from ``build/eco1`` and the ECO level's
+sign-off report (``build/signoff/bield-eco1/report.json``), with the same
+checks and the same file names, and with its own database and DEF. For each
+receiver:
 
 - Assembly and board: the die, the pads, the bond pads, the pad list, the
   supplies and the keep-out are release 1.0's; ``pad_list.csv`` and
-  ``bield_top.lef`` are the same files, byte for byte. The GDS differs on
-  the metal and via layers only.
+  ``bield_top.lef`` are the same files, byte for byte. The GDS differs from
+  release 1.0's on the metal and via layers only, and its base layers are
+  release 1.0's masks (sign-off's frozen table against run 22's database).
 - Firmware: ``ID`` reads 0xB1E2 (release 1.0: 0xB1E1), and
   ``LINK_MASK`` at 0x19 masks links, one bit a link, reset to 0 by
   ``rst_n``. The interface note states what a masked link's hits do. Every
@@ -152,11 +154,18 @@ same file names. For each receiver:
   is the register's write enable, so they are on no chain. MBIST and its
   pads are unchanged.
 - Timing: the Liberty views, SPEF and SDC are written from the ECO
-  database. Against the rebuilt release 1.0 of the same run, the views'
-  arcs moved by up to 0.071 ns at the slow corner, 0.044 ns at typical and
-  0.030 ns at fast: most on ``rst_n`` and ``link_data[3]`` against
-  ``link_clk``, whose clock-tree path grew by 0.038 ns beside the
-  rerouted nets. Use release 1.1's views with release 1.1.
+  database. Against release 1.0's views (run 22's, which run 26's rebuild
+  gave byte for byte) the arcs moved by up to 0.050 ns at the slow corner,
+  0.032 ns at typical and 0.020 ns at fast, most on ``link_data[3]`` and
+  ``rst_n`` against ``link_clk``, whose clock-tree path runs beside the
+  rerouted nets (``scripts/compare_views.py``). Use release 1.1.1's views
+  with release 1.1.1.
+- The next change: release 1.1.1's ``bield_top.odb`` is its start (see
+  Starting a change).
+
+Release 1.1 (run 25) is withdrawn: it made the same change on a rebuild of
+release 1.0 whose base layers differ from release 1.0's. Its package holds
+no database and must not be used.
 
 Pad list
 --------

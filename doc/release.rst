@@ -1,8 +1,232 @@
 Bield-EVB releases
 ==================
 
-Release 1.1
------------
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.0 with ECO 1 on the metal layers: the register
+``LINK_MASK`` at 0x19 and ``ID`` reading 0xB1E2 (the interface note gives
+both). It is built on release 1.0's own final database, run 22's
+(SHA-256 ``10b02f5c...``), which run 26 rebuilt byte for byte; 142 spare
+cells carry the change, and every base layer, the outline, the pads, the
+pins and the clock tree are release 1.0's. It replaces release 1.1, which
+made the same change on a rebuild of release 1.0 whose base layers were not
+release 1.0's. Its database is run 24's ECO database, byte for byte
+(``dbc93033...``).
+
+Run
+~~~
+
+- ``make signoff THREADS=8`` in a clean clone with an empty build folder,
+  first on ff63a25, which rebuilt release 1.0 to its GDS (82 minutes) and
+  was stopped after ``make rebuild-compare`` had failed on the SPEF's
+  ``*DATE`` line and the GDS's time stamps alone; then, on 0e234c0 (the
+  comparison leaves out the tools' time stamps; no flow input changed), in
+  the same build folder, where all 17 flow stages were kept and the own
+  checks, ECO 1 and both sign-offs ran (94 minutes). The release commit
+  is 0e234c0; the next commit, 9c85e7b, adds only the figures that the run
+  recorded in ``runs/signoff.csv``.
+- ``make release-eco1`` in the same clone and build folder, on 9c85e7b.
+- ``signoff run signoff/bield_eco1.toml --release -j 8 --out
+  build/signoff-release-eco1`` there, beside ``signoff run
+  signoff/bield.toml --release -j 6 --out build/signoff-release`` on the
+  rebuilt release 1.0.
+- ``make release-1.0-database RELEASE10_PACKAGE=build/release-1.0`` on a
+  copy of run 22's package (Release 1.0, Package).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, ECO level
+     - SIGNOFF PASS, 29 passed; not applicable: lock, rebuilt, levels,
+       faults, record
+   * - ``make signoff``, release 1.0 rebuilt
+     - SIGNOFF PASS, 28 passed; not applicable: lock, frozen, rebuilt,
+       levels, faults, record
+   * - ``signoff run signoff/bield_eco1.toml --release``
+     - SIGNOFF PASS, 30 passed with the release bars; record 29 of 29
+       figures compared; not applicable: lock, rebuilt, levels, faults
+   * - ``signoff run signoff/bield.toml --release``, release 1.0 rebuilt
+     - SIGNOFF PASS, 29 passed with the release bars; record 29 of 29;
+       not applicable: lock, frozen, rebuilt, levels, faults
+   * - ``signoff run --only lock``, in the project checkout on 9c85e7b
+     - lock 2 of 2 items passed (``bield``), 1 of 1 (``bield-eco1``)
+
+Figures
+~~~~~~~
+
+The ECO against release 1.0, each from the sign-off report of its run
+(``scripts/report_figures.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0 (run 22)
+     - Release 1.0 rebuilt (run 26)
+     - Release 1.1.1 (run 26)
+   * - setup slack, every mode and corner
+     - not negative
+     - +0.077 ns
+     - +0.077 ns
+     - +0.071 ns (``func``, ``mbist``, slow)
+   * - hold slack, every mode and corner
+     - not negative
+     - +0.029 ns
+     - +0.029 ns
+     - +0.016 ns (``shift``, fast)
+   * - worst setup / hold by mode: ``func``, ``mbist``
+     - 
+     - +0.077 / +0.078 ns
+     - +0.077 / +0.078 ns
+     - +0.071 / +0.078 ns
+   * - worst setup / hold by mode: ``shift``
+     - 
+     - +4.013 / +0.029 ns
+     - +4.013 / +0.029 ns
+     - +4.010 / +0.016 ns
+   * - worst setup / hold by mode: ``capture``
+     - 
+     - +4.013 / +0.078 ns
+     - +4.013 / +0.078 ns
+     - +4.010 / +0.078 ns
+   * - power, static IR drop (workload)
+     - drop 1.6 %
+     - 87.7 mW, 0.53 %
+     - 87.7 mW, 0.53 %
+     - 87.7 mW, 0.54 %
+   * - MBIST load, IR drop
+     - drop 1.6 %
+     - 59.8 mW, 0.49 %
+     - 59.8 mW, 0.49 %
+     - 59.9 mW, 0.49 %
+   * - cell area
+     - 
+     - 915,773 um2
+     - 915,773 um2
+     - 915,773 um2 (no cell added, moved, resized or removed)
+   * - wire length, vias
+     - 
+     - 4,911,947 um; 358,152
+     - the same
+     - 4,969,523 um; 359,386
+   * - spare cells used, left
+     - 
+     - 0, 588
+     - 0, 588
+     - 142 in 45 groups, 446
+   * - nets whose wires differ from release 1.0's
+     - 
+     - 
+     - 0
+     - 265 (237 touched by the ECO stage)
+   * - DRC, LVS, antenna
+     - clean
+     - clean, 26 of 26, clean
+     - clean, 26 of 26, clean
+     - clean, 26 of 26, clean
+   * - frozen against release 1.0's own database
+     - every item
+     - 
+     - 
+     - 11 of 11
+   * - sustained readout, hits lost
+     - 333 per 1000 cycles; 0
+     - 386; 0
+     - 386; 0
+     - 386; 0
+   * - coverage, mutants
+     - 90 %; 26 of 30, 14 of 20
+     - 98.7 %, 98.1 %; 26 of 30, 19 of 20
+     - as run 22
+     - 98.7 %, 98.2 %; 26 of 30, 19 of 20
+   * - MBIST and scan on the timed final netlist
+     - pass at slow and fast
+     - pass; 0 of 46,000 capture bits differ
+     - pass; 0 of 46,000
+     - pass; 0 of 46,000
+   * - database
+     - 
+     - ``10b02f5c...``
+     - ``10b02f5c...``
+     - ``dbc93033...`` (run 24's, byte for byte)
+
+Package
+~~~~~~~
+
+``build/release-eco1/`` holds 562 MB. It carries the final database
+(``bield_top.odb``) and its DEF (``bield_top.def``), the start of a next
+change. The pad list, the scan chain list and the LEF are release 1.0's
+files. Its ``SHA256SUMS``:
+
+.. code-block:: text
+
+   d959f3cfa2e98471880708bde31c742dc7dad40326b5106800e1675374adc9f0  bield_top.def
+   6b3c3c7db28c64f46ca4589119fa886583d2f39e062cf92d15fa137593db6b13  bield_top.gds
+   ee832f3aada8968ee4b8f4e6026adb6472234bf1f5c69a4d8dc7e0b07bb43e50  bield_top.lef
+   dbc93033c0da50c7f8fb0b7c8b3414c1022090410cceb9a5309cf65f246ba893  bield_top.odb
+   9ed8ffce67feb4cef720a603e24e4eba807d442dd81378607805f8459cd550b3  bield_top.v
+   5e69038cb9d4f5e62337e6f033a92f7b18187a12819a993135bd3075ecb1a910  bield_top_capture.sdc
+   d13e84cd6291322deced7b70124db9834336587c903d70f35cd860ba77eecd45  bield_top_fast.lib
+   5f0053781737cf54c7061e7ef3b8ce31368a38359965559ef60e68442a6407bd  bield_top_fast.spef
+   c4cb6ef4ab67c07a5bdbbdcb26eaaafad8ffeb7f6d456fa824c8bdbfd170a974  bield_top_func.sdc
+   92a2e1b36d594476f1fe7e5f00fd56760bbe53c180517e36fb1a768291f1cffa  bield_top_mbist.sdc
+   5668e938cbdc9f7de565fda4ab1835afed5c42be79b19ddb349dba84abc5496d  bield_top_physical.v
+   8af5d88f534eef1c28b6a49899777e8880e9a436e922ecad5ecea305f54e8037  bield_top_shift.sdc
+   35fb0c275860d33f4d59d9f0da838a19511de58b555fdc40feda7dcdb22176e0  bield_top_slow.lib
+   bca9eefcbddac8b5c653d00a3ec3dd47653f854ae745c8f847e009c3b67389ea  bield_top_slow.spef
+   eca72085477f2a49d543724dd9830e50da0abdb8a630267611bf5ca2c15c1abf  bield_top_typ.lib
+   709133695fc355b48f42866ddadf54d51b171169c4c0426542841e25d4aa1a7f  bield_top_typ.spef
+   e61fa8980e1c0d6aff18fdf70a5237e5958cf2f1f097bfe5e0f980930660da01  pad_list.csv
+   d89d7c2ceabf60d962653e0759f9c0872a7a3529344125443ebaa04a42be753d  scan_chains.txt
+   e7764858a678ecaafaa10fcc0c3b4c79a07edb5205f47b04775dec076a475b5e  signoff_report.json
+
+The database and GDS digests equal the ones that the ECO level's sign-off
+reports list for ``build/eco1/final.odb`` and ``build/eco1/final.gds``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0, and:
+
+- The eight ``LINK_MASK`` flops are off the scan chains, because the
+  spare flop's scan mux serves as the register's write enable. They are
+  reset by ``rst_n`` and written by SPI; scan can neither load nor unload
+  them.
+- The hold slack of their data in ``shift`` at the fast corner is
+  +0.016 ns, the smallest of the chip.
+- The ECO takes 142 of the 588 spare cells; 446 remain, and the farthest
+  standard cell lies 774 um from a spare group that the ECO left untouched.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of 0e234c0 or later, with ``build/`` empty or a link to
+an empty folder::
+
+  make signoff THREADS=8
+  make release-eco1
+  signoff run signoff/bield_eco1.toml --release --out build/signoff-release-eco1
+
+``make signoff`` builds ECO 1 only when the rebuilt final database carries
+release 1.0's digest. On a machine where it does not, the ECO starts from
+release 1.0's package: ``make eco1 RELEASE10_DB=PACKAGE/bield_top.odb
+RELEASE10_CHAINS=PACKAGE/scan_chains.txt`` (hand-off note, Starting a
+change).
+
+Release 1.1 (withdrawn)
+-----------------------
+
+Release 1.1 is withdrawn and replaced by release 1.1.1: it was built on run
+25's rebuild of release 1.0 (final database ``e428718e...``), whose clock
+tree stage had left three cells in another orientation and whose repair
+cells then differed, not on release 1.0's own database (``10b02f5c...``),
+so its base layers are not release 1.0's and its frozen table compared it
+with the rebuild. Its package must not go to a fab or serve as the start
+of a change. The record below is kept as it was made.
 
 Release 1.1 is release 1.0 with ECO 1 on the metal layers: the register
 ``LINK_MASK`` at 0x19 and ``ID`` reading 0xB1E2 (the interface note gives
@@ -166,16 +390,8 @@ Those of release 1.0, and:
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout of e77e040 or later, with ``build/`` empty or a link to
-an empty folder::
-
-  make signoff THREADS=8
-  make release-eco1
-  signoff run signoff/bield_eco1.toml --release --out build/signoff-release-eco1
-
-A rebuild repeats release 1.0's stages up to the spare cells byte for byte;
-the clock tree stage can flip a few cells, so later figures move by a few
-tens of picoseconds (README, Rebuilds).
+Release 1.1 is not rebuilt: from 0e234c0 on, ``make signoff`` builds ECO 1
+only on release 1.0's own database, which gives release 1.1.1.
 
 Release 1.0
 -----------
@@ -275,12 +491,19 @@ Figures
 Package
 ~~~~~~~
 
-``build/release/`` holds 315 MB. Its ``SHA256SUMS``:
+``build/release/`` holds 315 MB as run 22's ``make release`` wrote it. With
+release 1.1.1 it gains the final database and its DEF, ``bield_top.odb``
+(151.9 MB) and ``bield_top.def`` (75.3 MB), from run 26's rebuild by ``make
+release-1.0-database``, which takes each file only with release 1.0's
+recorded digest and keeps every other file and its line. Its
+``SHA256SUMS``:
 
 .. code-block:: text
 
+   d73a7e3608c6c5704e581cbf9b5eaf70b02f55eecae41997aae94354e8f73b4b  bield_top.def
    a17244c48f0e44a3f44e42cf63f5b0c8e6ad88d4cc251708c117e1403eaea020  bield_top.gds
    ee832f3aada8968ee4b8f4e6026adb6472234bf1f5c69a4d8dc7e0b07bb43e50  bield_top.lef
+   10b02f5c0656d8b24ccf4778d451d2401c8b0f6fb713e81ceeb1674860d28c23  bield_top.odb
    7dbe55e7815f7b835bb0df2431833ee0ce62dd5e5fcf2c428b345190fe4d3962  bield_top.v
    089f62da3fb637ec7e0a1ce5ccfa6a1406b164795c44717e5aa8276a9107b4bd  bield_top_capture.sdc
    98fb103ddda06fd994baefaa07643267d9f247e0de8f24e2e66359e2124183ac  bield_top_fast.lib
@@ -320,6 +543,10 @@ empty folder::
 
 At a fixed thread count the placement of run 22 repeated run 21's to the
 picosecond. Run 25 rebuilt release 1.0 from e77e040: its stages gave run
-22's files byte for byte up to the spare cells, and differ from the clock
-tree stage on (three cells flipped), so its GDS digest is not the one
-above; it signed off with setup +0.096 ns and hold +0.024 ns.
+22's files byte for byte up to the spare cells, and differed from the clock
+tree stage on (three cells flipped). From 0e234c0 on the clock tree stage
+sets release 1.0's mirroring, and run 26's rebuild gave run 22's files from
+synthesis to the final database and DEF byte for byte (``make
+rebuild-compare``, 23 of 23); its GDS differs from the one above only in
+the time stamps that run 22's merge wrote, and its SPEF files only in their
+``*DATE`` line.

@@ -1,6 +1,11 @@
 Run 25: make signoff from an empty build folder, release 1.1
 ============================================================
 
+Withdrawn: release 1.1's ECO was built on this run's rebuild of release 1.0
+(final database ``e428718e...``), not on release 1.0's own database (run
+22, ``10b02f5c...``), so its base layers are not release 1.0's; release
+1.1.1 (run 26) replaces it. The record below is as it was made.
+
 ``make signoff THREADS=8`` in a clean clone of commit e77e040, with
 ``build/`` a link to an empty folder, started at 21:55 UTC and ended with
 exit status 0 after 147 minutes. It rebuilt release 1.0 from synthesis to

@@ -227,7 +227,18 @@ Records of the runs follow the table, newest last.
      - 0
      - 0
      - 915,958 routed (ECO unchanged)
-     - release 1.0 rebuilt (3 cells flipped at the clock tree) and ECO 1 on it with the same 142 spares and 237 nets; SIGNOFF PASS at both levels, release 1.1
+     - release 1.0 rebuilt (3 cells flipped at the clock tree) and ECO 1 on it with the same 142 spares and 237 nets; SIGNOFF PASS at both levels, release 1.1 (withdrawn: not on release 1.0's own base layers)
+   * - 26
+     - 0e234c0
+     - make signoff from empty, both levels, release 1.1.1
+     - 49,391 routed; ECO none added
+     - +0.077; ECO +0.071
+     - 0
+     - +0.029; ECO +0.016
+     - 0
+     - 0
+     - 915,773 (unchanged)
+     - release 1.0 rebuilt byte for byte (the clock tree set to run 22's mirroring; 23 of 23 files equal), ECO 1 on release 1.0's own database gave run 24's database byte for byte; SIGNOFF PASS at both levels, release 1.1.1
 
 Records
 -------
@@ -250,4 +261,5 @@ Records
 - `Run 22 <22-make-signoff.rst>`_: make signoff with the closure fixes, release 1.0
 - `Run 23 <23-eco1.rst>`_: ECO 1 (revision 1.1) on release 1.0's database
 - `Run 24 <24-eco1.rst>`_: ECO 1 again, timing on spares
-- `Run 25 <25-release-1.1.rst>`_: make signoff from an empty build folder, release 1.1
+- `Run 25 <25-release-1.1.rst>`_: make signoff from an empty build folder, release 1.1 (withdrawn)
+- `Run 26 <26-release-1.1.1.rst>`_: release 1.1.1, ECO 1 on release 1.0's own database

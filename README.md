@@ -4,65 +4,93 @@
 
 | Release | Chip | Made by | Verdicts |
 |---|---|---|---|
-| 1.1 | release 1.0 with ECO 1 on the metal layers: register `LINK_MASK` at 0x19, `ID` reads 0xB1E2 | run 25: one `make signoff THREADS=8` from an empty build folder in a clean clone of e77e040, then `make release-eco1` and `signoff run signoff/bield_eco1.toml --release` | `make signoff`: **SIGNOFF PASS** at both levels (release 1.0 rebuilt: 28 checks; ECO 1 on it: 29 checks); `--release`: **SIGNOFF PASS**, 30 checks (record 29 of 29); `make release-eco1` packed it |
+| 1.1.1 | release 1.0's own database with ECO 1 on the metal layers: register `LINK_MASK` at 0x19, `ID` reads 0xB1E2 | run 26: `make signoff THREADS=8` from an empty build folder (release commit 0e234c0), then `make release-eco1` and `signoff run signoff/bield_eco1.toml --release` | `make signoff`: **SIGNOFF PASS** at both levels (release 1.0 rebuilt byte for byte: 28 checks; ECO 1 on it: 29 checks); `--release`: **SIGNOFF PASS**, 30 checks (record 29 of 29) |
+| 1.1 | withdrawn: built on run 25's rebuild of release 1.0, whose base layers differ from release 1.0's | run 25 | not to be used |
 | 1.0 | the event builder, flat with its 90-pad ring | run 22: `make signoff` on 12a645e, `make release`, `signoff run signoff/bield.toml --release` | **SIGNOFF PASS**, 28 checks; `--release`: **SIGNOFF PASS**, 29 checks |
 
-The figures below come from run 25 for release 1.1 (`runs/25-release-1.1.rst`)
-and from run 22 for release 1.0 (`runs/22-make-signoff.rst`). `signoff/pending`
-holds no row. The release notes (`doc/release.rst`) give each package's
-checksums, the hand-off note (`doc/handoff.rst`) its contents.
+The figures below come from run 26 for release 1.1.1
+(`runs/26-release-1.1.1.rst`) and from run 22 for release 1.0
+(`runs/22-make-signoff.rst`). `signoff/pending` holds no row. The release
+notes (`doc/release.rst`) give each package's checksums, the hand-off note
+(`doc/handoff.rst`) its contents and the database that a next change
+starts from.
 
-## Release 1.1 (ECO 1)
+## Release 1.1.1 (ECO 1 on release 1.0)
 
-Release 1.1 adds the register `LINK_MASK` at 0x19 (one bit a link; a
+Release 1.1.1 adds the register `LINK_MASK` at 0x19 (one bit a link; a
 masked link's hits are taken and discarded uncounted) and reads `ID` as
 0xB1E2; the rest of the register map, the counters and the readout format
 are release 1.0's (`doc/interface.rst`). It is a metal-only ECO on release
-1.0's signed-off database, built from the spare cells placed with the
-release: no cell is added, moved, resized or removed, and every base layer
-stays (`doc/eco1.rst`). Its RTL and testbench are patches in `eco/`,
-applied by make to copies under `build/eco1`. The frozen RTL, the flow of
-release 1.0 and its rebuild are unchanged.
+1.0's own signed-off database (run 22, SHA-256 `10b02f5c...`), built from
+the spare cells placed with the release: no cell is added, moved, resized
+or removed, and every base layer of release 1.0 stays (`doc/eco1.rst`).
+Its RTL and testbench are patches in `eco/`, applied by make to copies
+under `build/eco1`. It replaces release 1.1, which made the same change on
+a rebuild of release 1.0 whose base layers were not release 1.0's.
 
-Run 25 made both levels in one `make signoff THREADS=8` from an empty build
-folder on commit e77e040 (147 minutes): release 1.0 rebuilt and signed off
-again (**SIGNOFF PASS**, 28 checks), then ECO 1 on that rebuilt database
-(SHA-256 `e428718e...`) and its sign-off (**SIGNOFF PASS**, 29 checks; lock
-not applicable in a clean clone, and passing in the checkout). `make
-release-eco1` packed the ECO database, and `signoff run
-signoff/bield_eco1.toml --release` on it gave **SIGNOFF PASS**, 30 checks with the release bars (the record compared: 29 of 29 figures within 2 % of run 25's own; lock, rebuilt, levels and faults not applicable).
+Release 1.0's database is kept as an exact rebuild: the clock tree stage
+sets every standard cell to release 1.0's mirroring
+(`flow/cts_mirrored.txt`), so that `make final` gives run 22's files byte
+for byte, and make starts the ECO only from a database whose SHA-256 is
+release 1.0's (`eco/release-1.0.sha256`); a copy with one cell flipped is
+refused. From this release on, a package carries its final database and
+DEF.
 
-| Target | Limit | Run 24 (ECO on run 22's database) | Run 25 (release 1.1) |
+Run 26 made both levels in `make signoff THREADS=8` from an empty build
+folder. Its first pass, on ff63a25, rebuilt release 1.0's final database
+and DEF byte for byte and was stopped once its new stage comparison had
+failed on the SPEF's date line and the GDS's time stamps alone; the
+comparison was fixed (0e234c0, no flow input changed) and `make signoff`
+was started again in the same folder, where every flow stage was kept
+(`inputs unchanged, kept`). On that pass: `make rebuild-compare` 23 of 23
+files equal to run 22's; release 1.0 signed off (**SIGNOFF PASS**, 28
+checks); the digest check accepted `build/bield/final.odb` as release
+1.0's and the flipped copy was refused; ECO 1 built on it gave run 24's
+database byte for byte (`dbc93033...`: the same plan, the same 142 spares,
+the same 237 nets) and signed off (**SIGNOFF PASS**, 29 checks). `make
+release-eco1` packed it, and `signoff run signoff/bield_eco1.toml
+--release` gave **SIGNOFF PASS**, 30 checks with the release bars (record 29 of 29 figures compared; lock, rebuilt, levels and faults not applicable); `signoff run signoff/bield.toml --release` on the rebuilt release 1.0 beside it gave **SIGNOFF PASS**, 29 checks. The lock of both configurations passes in the checkout.
+
+| Target | Limit | Release 1.0 (run 22) | Release 1.1.1 (run 26) |
 |---|---|---|---|
-| Setup, every mode and corner | not negative | +0.071 ns | +0.093 ns (func and mbist, slow; a release path, +0.096 in the rebuilt release) |
-| Hold, every mode and corner | not negative | +0.016 ns | +0.020 ns (shift, fast: a `LINK_MASK` flop's data from the SPI request flops) |
+| Setup, every mode and corner | not negative | +0.077 ns | +0.071 ns (func and mbist, slow: release 1.0's own path, +0.077 ns before the ECO) |
+| Hold, every mode and corner | not negative | +0.029 ns | +0.016 ns (shift, fast: a `LINK_MASK` flop's data from the SPI request flops) |
 | Slew, capacitance, fanout | within limits | pass | pass |
 | Antenna | no violation | 0 | 0 |
 | DRC, LVS | clean | clean, 26 of 26 | clean (0 markers with the kit's rules), 26 of 26 |
-| Frozen against release 1.0 | ports, pins, outline, placement, base layers, clock tree, supply metals | 11 of 11 | 11 of 11 |
-| Cells added, moved, resized, removed (goals of the level) | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Equivalence, RTL, gate simulation, bench | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 | 6 of 6, 6 of 6, 24 of 24, 17 of 17 |
-| Coverage, mutants on the revised RTL | 90 %; 85 % and 70 % | 98.7 %, 98.2 %; 26 of 30, 19 of 20 | 98.7 % lines, 98.2 % branches; 26 of 30, 19 of 20 control |
+| Frozen against release 1.0's own database | ports, pins, outline, placement, base layers, clock tree, supply metals | | 11 of 11, against run 22's database (`10b02f5c...`) |
+| Cells added, moved, resized, removed (goals of the level) | 0 | | 0, 0, 0, 0 |
+| Equivalence, RTL, gate simulation, bench | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 | 29Q |
+| Coverage, mutants on the revised RTL | 90 %; 85 % and 70 % | 98.7 %, 98.1 %; 26 of 30, 19 of 20 | 98.7 % lines, 98.2 % branches; 26 of 30, 19 of 20 control |
 | Sustained readout, hits lost | 333, 0 | 386, 0 | 386, 0 |
-| Static IR drop | 1.6 % | 0.54 % | 0.54 % at 87.7 mW; 0.49 % at the MBIST load, 59.8 mW (own) |
-| Spares used and left (own) | every unused spare tied | 142 in 45 groups, 446 left | 142 in 45 groups (45 for the cones, 97 repeaters); 446 left, 53 groups untouched; farthest cell 774 um from an untouched group |
-| Nets rerouted | | 237 touched, 265 differ | 237 touched by the stage, 273 whose wires differ from release 1.0's |
-| Timed ECO netlist, MBIST and scan (own) | pass at slow and fast | pass | pass; capture 0 of 46,000 bits differ at each corner |
-| Reset, completeness, readout margins (own) | pass | pass | pass; `LINK_MASK` reads 0 after `rst_n`; 6,034 of 6,132 flops on the chains, the 8 `LINK_MASK` flops off them; `ro_data` setup 1.074 ns, hold 1.200 ns (slow) |
+| Static IR drop | 1.6 % | 0.53 % at 87.7 mW; MBIST 0.49 % | 0.54 % at 87.7 mW; 0.49 % at the MBIST load, 59.9 mW (own) |
+| Spares used and left (own) | every unused spare tied | 0 used, 588 | 142 in 45 groups (45 for the cones, 97 repeaters); 446 left, 53 groups untouched; farthest cell 774 um from an untouched group |
+| Nets rerouted | | | 237 touched by the stage, 265 whose wires differ from release 1.0's |
+| Timed netlist, MBIST and scan (own) | pass at slow and fast | pass; 0 of 46,000 capture bits differ | pass; capture 0 of 46,000 bits differ at each corner |
+| Reset, completeness, readout margins (own) | pass | pass; `ro_data` setup 1.098 ns, hold 1.191 ns (slow) | pass; `LINK_MASK` reads 0 after `rst_n`; 6,034 of 6,132 flops on the chains, the 8 `LINK_MASK` flops off them; `ro_data` setup 1.098 ns, hold 1.191 ns (slow) |
 
-On the rebuilt database the ECO stage found the same cones, the same 142
-spares and the same 237 nets as in run 24, by query, and routed them with
-no antenna net left. The hold margin on the new flops' data in shift stays
-thin (+0.020 ns at the fast corner) but passes.
+The hold margin on the new flops' data in shift is thin (+0.016 ns at
+the fast corner, `spare_9_flop/SCD`) but passes.
 
-![ECO 1 rerouted nets](doc/images/eco1_nets_run25.png)
+![ECO 1 rerouted nets](doc/images/eco1_nets_run26.png)
 
-*The 237 nets that ECO 1 rerouted, over the chip, from run 25's database
-(`flow/eco1_image.tcl`, `make eco1-image`); every other wire, the supply grid and the fill are left
-out. The decode, the read muxes and the eight `LINK_MASK` flops stand in
-the spare groups of the SPI corner (south-west); the eight mask bits climb
-the left edge and the spine to the mux tree beside `s1_hit` and
-`lost_valid`, which the arbiter's `hit_link` reaches along the north side of bank 3.*
+*The 237 nets that ECO 1 rerouted, over the chip, from run 26's database
+(`flow/eco1_image.tcl`, `make eco1-image`); every other wire, the supply
+grid and the fill are left out. The decode, the read muxes and the eight
+`LINK_MASK` flops stand in the spare groups of the SPI corner (south-west);
+the eight mask bits climb the left edge and the spine to the mux tree
+beside `s1_hit` and `lost_valid`, which the arbiter's `hit_link` reaches
+along the north side of bank 3.*
+
+## Release 1.1 (withdrawn)
+
+Release 1.1 (run 25) made the same change on run 25's rebuild of release
+1.0 (`e428718e...`), not on release 1.0's own database: three cells of the
+rebuild's clock tree stood in another orientation and its repair cells
+differed (cell area 915,958 against 915,773 um2), and its frozen table
+compared the ECO with that rebuild. A fab holding release 1.0's base masks
+could not use it. Its record stays in `runs/25-release-1.1.rst` and in the
+release notes; its package must not be used.
 
 ## Release 1.0
 
@@ -74,7 +102,10 @@ commit 12a645e, judged by the machine's `signoff` command:
   passed with the release bars and nothing open (lock, frozen, rebuilt,
   levels and faults not applicable).
 - `make release`: the hand-off package with its pad list and checksums
-  (`doc/release.rst`, `doc/handoff.rst`).
+  (`doc/release.rst`, `doc/handoff.rst`). With release 1.1.1 the package
+  gains the final database and DEF (`make release-1.0-database`, from run
+  26's rebuild, whose digests are release 1.0's); its other files and their
+  checksums are unchanged.
 
 The lock is compared only from the project's own checkout, so both runs
 in the clean clone read it as not applicable; `signoff run
@@ -82,10 +113,11 @@ signoff/bield.toml --only lock` passes on the same commit in the checkout.
 How the run was made, and what was kept between its two passes, is in
 `runs/22-make-signoff.rst`.
 
-Release 1.0 still rebuilds and signs off from the commit of release 1.1:
-run 25's first level is that rebuild (**SIGNOFF PASS**, 28 checks, setup
-+0.096 ns, hold +0.024 ns; `signoff run signoff/bield.toml --release` on
-it: **SIGNOFF PASS**, 29 checks). The package of release 1.0 stays run 22's.
+Release 1.0 rebuilds and signs off from the commit of release 1.1.1: run
+26's first level is that rebuild, whose files from synthesis to the final
+database equal run 22's (**SIGNOFF PASS**, 28 checks, setup +0.077 ns,
+hold +0.029 ns, the figures of run 22). The package of release 1.0 stays
+run 22's.
 
 ![Routed chip](doc/images/routed_run22.png)
 
@@ -97,28 +129,31 @@ grid is left out of the picture.*
 
 ## Rebuilds
 
-A rebuild of release 1.0 does not repeat run 22 exactly, and the cause lies
-in a tool. Every stage up to the spare cells gives run 22's database byte
-for byte. The first that differs is the clock tree stage: OpenROAD's
-`optimize_mirroring` flips cells that tie on wire length in an order that
-follows the session's memory addresses, so six runs of that stage on one
-input gave five databases, differing in the orientation of up to six cells
-(five clock trunk buffers and a hold cell). Routing and the flow's ECO
-repeat exactly from the same input, but every later stage follows the
-flipped cells. Three rebuilds so far moved setup by +0.017 ns (sign-off, on
-another machine: +0.094 against +0.077 ns), by -0.072 ns (the flow's own
-figure after its functional ECO) and by +0.019 ns (run 25, sign-off:
-+0.096 ns, with three cells flipped), hold by -0.004 and -0.005 ns and the
-cell area by 0.01 and 0.02 %. A rebuild can therefore land about 0.1 ns
-either side of run 22's setup slack, and could miss where run 22 passed by
-0.077 ns. In run 25 the flow's functional ECO ended 0.088 ns short of run
-22's figure (-0.034 against +0.054 ns) and its last round, which keeps
-0.2 ns in hand, recovered it. The ECO stage of release 1.1 finds its
-spares, cones and nets by query and records the digest of the database
-that it starts from, so it runs on a rebuild as on run 22's database: in
-run 25 it used the same spares and rerouted the same nets. In the project's
-own files, the stage digests sort file names in the C locale, and the
-merged GDS carries no time stamps, so the same layout gives the same file.
+A rebuild of release 1.0 from the commit of release 1.1.1 gives run 22's
+files byte for byte, from synthesis to the final database and DEF, and the
+SPEF and GDS with only their time stamps different (`make
+rebuild-compare`, which `make signoff` runs: 23 of 23 in run 26). Up to
+release 1.1 it did not: every stage up to the spare cells repeated, but the
+clock tree stage's `optimize_mirroring` flips cells that tie on wire length
+in an order that follows the session's memory addresses (six runs of that
+stage on one input gave five databases, differing in up to six cells), and
+every later stage followed the flipped cells, so rebuilds moved setup by up
+to 0.1 ns either way (run 25: +0.096 against +0.077 ns, three cells
+flipped). The stage now sets every standard cell to the mirroring of run
+22's clock-tree database after `optimize_mirroring`
+(`flow/cts_mirrored.txt`, generated by `scripts/cts_mirrored.tcl`); in run
+26 it set two cells, and routing and the flow's ECO rounds then repeated
+run 22 exactly.
+
+What a rebuild does not reproduce: run 22's GDS and SPEF carry the time
+of their making (the merge writes no time stamps since), so the rebuilt GDS
+is another file with the same layout; and a change to a flow stage, a tool,
+the machine's libraries or the thread count (`THREADS=8`) can move any stage
+after it. `make rebuild-compare` then names the first stage that differs,
+and the ECO does not start, since its start must carry release 1.0's
+digest; release 1.0's package holds the database for that case
+(`doc/handoff.rst`, Starting a change). In the project's own files, the
+stage digests sort file names in the C locale.
 
 ## Design
 
@@ -132,7 +167,8 @@ macros, full scan, and is taken flat with its 90-pad ring.
 
 ## Status
 
-Every target of the requirements is met in run 22, and every own check
+Every target of the requirements is met in run 22 (and in run 26, whose
+rebuild of release 1.0 equals run 22's files), and every own check
 passes: the spare distance, the timed final netlist (MBIST and scan at
 slow and fast), the memory faults on the final netlist, scan completeness,
 the four-state reset and the forwarded-clock margins. RTL freeze was
