@@ -22,7 +22,7 @@ Run
   was stopped after ``make rebuild-compare`` had failed on the SPEF's
   ``*DATE`` line and the GDS's time stamps alone; then, on 0e234c0 (the
   comparison leaves out the tools' time stamps; no flow input changed), in
-  the same build folder, where all 17 flow stages were kept and the own
+  the same build folder, where all 18 flow targets, synthesis to the GDS, were kept and the own
   checks, ECO 1 and both sign-offs ran (94 minutes). The release commit
   is 0e234c0; the next commit, 9c85e7b, adds only the figures that the run
   recorded in ``runs/signoff.csv``.

@@ -29,7 +29,7 @@ How the run was made
   flow input changed.
 - Second pass, on 0e234c0, in the same build folder, started at 04:06 UTC
   and ended with exit status 0 at 05:40 UTC: every flow stage was kept
-  (``inputs unchanged, kept``, 17 targets from synthesis to the GDS), then
+  (``inputs unchanged, kept``, 18 targets from synthesis to the GDS), then
   the own checks, ECO 1, both sign-offs and the timed-netlist runs. Nothing
   else was kept from the first pass.
 - Commit 9c85e7b adds the figures that the run's ``--record`` wrote to

@@ -60,7 +60,7 @@ release-eco1` packed it, and `signoff run signoff/bield_eco1.toml
 | DRC, LVS | clean | clean, 26 of 26 | clean (0 markers with the kit's rules), 26 of 26 |
 | Frozen against release 1.0's own database | ports, pins, outline, placement, base layers, clock tree, supply metals | | 11 of 11, against run 22's database (`10b02f5c...`) |
 | Cells added, moved, resized, removed (goals of the level) | 0 | | 0, 0, 0, 0 |
-| Equivalence, RTL, gate simulation, bench | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 | 29Q |
+| Equivalence, RTL, gate simulation, bench | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 | 6 of 6, 6 of 6, 24 of 24, 17 of 17 |
 | Coverage, mutants on the revised RTL | 90 %; 85 % and 70 % | 98.7 %, 98.1 %; 26 of 30, 19 of 20 | 98.7 % lines, 98.2 % branches; 26 of 30, 19 of 20 control |
 | Sustained readout, hits lost | 333, 0 | 386, 0 | 386, 0 |
 | Static IR drop | 1.6 % | 0.53 % at 87.7 mW; MBIST 0.49 % | 0.54 % at 87.7 mW; 0.49 % at the MBIST load, 59.9 mW (own) |
