@@ -243,9 +243,13 @@ run's rebuild with release 1.0's digests, and the new list equal to the
 old one with those two lines added. The same target on release 1.1's
 package stops at the GDS (``83c31c1e...`` is not release 1.0's).
 
-Local CI (``.ci/run`` in a clean clone of 9c85e7b with an empty HOME):
-18 of 18 steps passed in 27 minutes, the digest check's small case and its
-fault among them.
+Local CI (``.ci/run`` in a clean clone with an empty HOME): 18 of 18 steps
+passed on 9c85e7b in 27 minutes, the digest check's small case and its
+fault among them, and 18 of 18 again on a1c98b5 in 37 minutes. In the
+second, the proof of the third equivalent mutant (``mutant28``) took
+1,790 s against 1,116 s in the first, of the 2,520 s that
+``scripts/mutant_equiv.sh`` allows it before the step fails: the proof's
+time varies by half from run to run, and the margin is about 30 %.
 
 What this run does not show
 ---------------------------
