@@ -32,21 +32,20 @@ cases:
 # FLOW
 include flow/flow.mk
 include flow/release.mk
-include eco/eco.mk
 
 # SIGN-OFF
-# Rebuilds every stage of release 1.0 to the merged GDS, then ECO 1 on its
-# final database once that is shown to be release 1.0's own (eco/eco.mk), runs the own checks of both levels and signs off both,
-# recording their figures in runs/signoff.csv. The release sign-off starts as
-# soon as its GDS is merged and runs beside the ECO, so the two records are
-# written far apart. MBIST and scan on the annotated final netlists run
-# beside the sign-offs, into logs/annotated.log. Every step runs, so one pass
-# shows every miss, and the target fails if any did.
+# Builds every stage to the merged GDS, runs the own layout checks and signs
+# off, recording the figures in runs/signoff.csv. MBIST and scan on the
+# annotated final netlist run beside the sign-off, into logs/annotated.log.
+# Every step runs, so one pass shows every miss, and the target fails if any
+# did.
 signoff:
 	$(MAKE) final
 	status=0; \
 	signoff run signoff/bield.toml -j $(THREADS) --record > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
-	$(MAKE) rebuild-compare || status=1; \
+	( failed=0; for check in bench scan completeness faults; do $(MAKE) annotated-$$check || failed=1; done; \
+	  $(MAKE) stuck-at || failed=1; \
+	  exit $$failed ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) scan-check SCAN_DB=build/bield/final.odb || status=1; \
@@ -54,14 +53,6 @@ signoff:
 	$(MAKE) readout-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-mbist || status=1; \
-	$(MAKE) eco1 || status=1; \
-	$(MAKE) eco1-base-fault || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	( failed=0; for check in bench scan completeness faults; do $(MAKE) annotated-$$check || failed=1; done; \
-	  $(MAKE) stuck-at || failed=1; \
-	  for check in bench scan completeness; do $(MAKE) eco1-annotated-$$check || failed=1; done; \
-	  exit $$failed ) > $(BUILD)/logs/annotated.log 2>&1 & annotated=$$!; \
-	signoff run signoff/bield_eco1.toml -j $(THREADS) --record || status=1; \
 	wait $$release || status=1; \
 	tail -3 $(BUILD)/logs/signoff.log; \
 	wait $$annotated || status=1; \

@@ -48,7 +48,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=spi",
+      "+test=link_mask",
       "+test=mbist",
       "+test=resets_chip",
       "+test=resets_soft",

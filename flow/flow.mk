@@ -69,7 +69,7 @@ $(BUILD)/spares.odb: export SPARES_INPUT := $(STITCHED_STAGE)
 $(BUILD)/spares.odb: FORCE $(BUILD)/$(STITCHED_STAGE).odb $(SDC_FILES) flow/setup.tcl flow/spares.tcl
 	$(call run_stage,spares)
 
-$(BUILD)/cts.odb: FORCE $(BUILD)/spares.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/cts.tcl flow/cts_mirrored.txt
+$(BUILD)/cts.odb: FORCE $(BUILD)/spares.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/cts.tcl $(CTS_MIRRORED)
 	$(call run_stage,cts)
 
 # HOLD IN THE TEST MODES

@@ -136,30 +136,6 @@ release:
 	mv $(RELEASE).tmp $(RELEASE)
 	ls -l $(RELEASE)
 
-# RELEASE 1.0'S PACKAGE WITH ITS DATABASE
-# From release 1.1.1 on a package carries its final database and DEF, so that
-# the next change starts from the package. Release 1.0's package
-# (RELEASE10_PACKAGE, as run 22's make release wrote it) gains them here from
-# RELEASE10_DB and RELEASE10_DEF, each taken only with release 1.0's recorded
-# digest (eco/release-1.0.sha256). The package's own files must still match
-# its SHA256SUMS, its GDS must be release 1.0's, and their lines stay as they
-# are: the new list is the old one with the two files added.
-RELEASE10_PACKAGE ?= build/release
-RELEASE10_DEF ?= $(BUILD)/final.def
-.PHONY: release-1.0-database
-
-release-1.0-database:
-	cd $(RELEASE10_PACKAGE) && sha256sum --quiet --strict -c SHA256SUMS
-	bash scripts/release_base.sh $(RELEASE10_DIGESTS) final.gds $(RELEASE10_PACKAGE)/bield_top.gds
-	bash scripts/release_base.sh $(RELEASE10_DIGESTS) final.odb $(RELEASE10_DB) $(RELEASE10_PACKAGE)/bield_top.odb
-	bash scripts/release_base.sh $(RELEASE10_DIGESTS) final.def $(RELEASE10_DEF) $(RELEASE10_PACKAGE)/bield_top.def
-	cd $(RELEASE10_PACKAGE) && sha256sum $$(ls | grep -v '^SHA256SUMS') > SHA256SUMS.new && \
-	  grep -v -x -F -f SHA256SUMS SHA256SUMS.new | awk '{ print $$2 }' > SHA256SUMS.added && \
-	  test "$$(cat SHA256SUMS.added)" = "$$(printf 'bield_top.def\nbield_top.odb')" && \
-	  test "$$(grep -v -x -F -f SHA256SUMS.new SHA256SUMS | wc -l)" -eq 0 && \
-	  mv SHA256SUMS.new SHA256SUMS && rm SHA256SUMS.added
-	cat $(RELEASE10_PACKAGE)/SHA256SUMS
-
 # PAD LIST
 pad-list:
 	PAD_DB=$(BUILD)/final.odb PAD_CHAINS=$(RELEASE_CHAINS) PAD_LIST=doc/pad_list.csv $(OPENROAD) scripts/pad_list.tcl

@@ -147,6 +147,7 @@ module bield_core #(
         .cs_n      (spi_cs_n),
         .mosi      (spi_mosi),
         .miso      (spi_miso),
+        .rst_n     (rst_n),
         .core_clk  (core_clk),
         .core_rst_n (core_chip_rst_n),
         .req_valid (req_valid),
@@ -180,6 +181,7 @@ module bield_core #(
     wire [5:0] inject_first;
     wire [5:0] inject_second;
     wire inject_done;
+    wire [7:0] link_mask;
 
     regfile regfile (
         .clk                (core_clk),
@@ -218,6 +220,7 @@ module bield_core #(
         .inject_first       (inject_first),
         .inject_second      (inject_second),
         .inject_done        (inject_done),
+        .link_mask          (link_mask),
         .scan_en            (scan_en)
     );
 
@@ -272,6 +275,8 @@ module bield_core #(
         .hit_take   (hit_take)
     );
 
+    wire hit_masked = link_mask[hit_link];
+
     // WINDOW MANAGER
     wire hit_open;
     wire full_drop;
@@ -298,6 +303,7 @@ module bield_core #(
         .init_busy     (init_busy),
         .hit_window    (hit_data[39:31]),
         .hit_issue     (hit_take),
+        .hit_masked    (hit_masked),
         .hit_open      (hit_open),
         .full_drop     (full_drop),
         .full_slot     (full_slot),
@@ -342,6 +348,7 @@ module bield_core #(
         .hit_valid      (hit_valid),
         .hit_data       (hit_data),
         .hit_link       (hit_link),
+        .hit_masked     (hit_masked),
         .hit_take       (hit_take),
         .hit_open       (hit_open),
         .full_drop      (full_drop),

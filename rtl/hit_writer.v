@@ -7,6 +7,7 @@ module hit_writer (
     input         hit_valid,
     input  [39:0] hit_data,
     input  [2:0]  hit_link,
+    input         hit_masked,
     output        hit_take,
     input         hit_open,
     output        full_drop,
@@ -101,14 +102,16 @@ module hit_writer (
     wire s2_needs_cell = s2_hit && s2_open;
     wire [4:0] cells_needed = 5'd1 + {4'd0, s1_needs_cell} + {4'd0, s2_needs_cell};
 
+    // A waiting hit goes ahead of a lookup. Retirement can take every second cycle while
+    // the cursor catches up after LATENCY falls, and the links still need 0.4 a cycle.
+    wire hit_ready = hit_valid && (cell_count >= cells_needed);
     wire issue_retire = retire_valid;
-    wire issue_look = !retire_valid && !sweep_valid && look_valid;
-    wire issue_hit = !retire_valid && !sweep_valid && !look_valid && hit_valid
-                  && (cell_count >= cells_needed);
+    wire issue_hit = !retire_valid && !sweep_valid && hit_ready;
+    wire issue_look = !retire_valid && !sweep_valid && !hit_ready && look_valid;
     wire issue = issue_retire || issue_look || issue_hit;
 
     wire [7:0] hit_slot = hit_data[38:31];
-    wire [7:0] issue_slot = issue_retire ? retire_slot : (issue_look ? look_slot : hit_slot);
+    wire [7:0] issue_slot = issue_retire ? retire_slot : (issue_hit ? hit_slot : look_slot);
 
     // A read of the slot that port B writes in this cycle is left to forwarding.
     wire table_read = issue && !(table_write && (table_write_slot == issue_slot));
@@ -148,7 +151,7 @@ module hit_writer (
         end else begin
             s1_retire <= issue_retire;
             s1_look <= issue_look;
-            s1_hit <= issue_hit;
+            s1_hit <= issue_hit && !hit_masked;
         end
     end
 

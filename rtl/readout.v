@@ -85,7 +85,10 @@ module readout (
     wire write_enable = (emit_phase != 2'd0) || write_trailer || write_header;
 
     // EVENT START
-    assign queue_pop = !event_active && !header_pending && queue_valid;
+    // An event starts, like a cell read, only with room in the FIFO (space_ok: at most
+    // 496 words used a cycle before). The words that can follow one such check, the
+    // header or trailer and the four words of two cells, stay within the 512.
+    assign queue_pop = !event_active && !header_pending && queue_valid && space_ok;
 
     // LOOKUP ISSUE
     wire look_skip = missing[look_index];

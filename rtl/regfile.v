@@ -36,6 +36,7 @@ module regfile (
     output [5:0]  inject_first,
     output [5:0]  inject_second,
     input         inject_done,
+    output [7:0]  link_mask,
     input         scan_en
 );
 
@@ -49,8 +50,9 @@ module regfile (
     localparam [6:0] ADDR_FREE_COUNT = 7'h06;
     localparam [6:0] ADDR_FIRST_COUNTER = 7'h07;
     localparam [6:0] ADDR_ECC_INJECT = 7'h18;
+    localparam [6:0] ADDR_LINK_MASK = 7'h19;
 
-    localparam [15:0] CHIP_ID = 16'hB1E1;
+    localparam [15:0] CHIP_ID = 16'hB1E2;
     localparam        COUNTERS = 17;
 
     wire write = req_valid && req_write;
@@ -121,6 +123,19 @@ module regfile (
     assign nwin_extra = (nwin_q == 2'd3) ? 2'd2 : nwin_q;
     assign inject_first = first_q;
     assign inject_second = second_q;
+
+    // LINK MASK
+    reg [7:0] link_mask_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_mask_q <= 8'd0;
+        end else if (write && (req_addr == ADDR_LINK_MASK)) begin
+            link_mask_q <= req_wdata[7:0];
+        end
+    end
+
+    assign link_mask = link_mask_q;
 
     // ERROR INJECTION ARM
     // A write in the cycle of inject_done arms a new injection, so the write wins.
@@ -273,6 +288,7 @@ module regfile (
             ADDR_MBIST_FAIL: read_value = {6'd0, mbist_fail_flags};
             ADDR_FREE_COUNT: read_value = {2'd0, free_count};
             ADDR_ECC_INJECT: read_value = {2'd0, arm_two, arm_one, second_q, first_q};
+            ADDR_LINK_MASK: read_value = {8'd0, link_mask_q};
             default: read_value = 16'd0;
         endcase
         if ((req_addr >= ADDR_FIRST_COUNTER) && (req_addr < ADDR_FIRST_COUNTER + COUNTERS)) begin

@@ -4,6 +4,7 @@ module spi_slave (
     input         cs_n,
     input         mosi,
     output        miso,
+    input         rst_n,
     input         core_clk,
     input         core_rst_n,
     output        req_valid,
@@ -37,11 +38,25 @@ module spi_slave (
         end
     end
 
+    // FRAME START
+    // A frame counts only if its first rising edge comes after rst_n has risen, so a
+    // frame cut by the chip reset loads nothing with the edges left after it. The flop
+    // is cleared straight from rst_n, because a frame may start as soon as rst_n rises.
+    reg frame_ok;
+
+    always @(posedge sclk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_ok <= 1'b0;
+        end else if (edges == 6'd0) begin
+            frame_ok <= 1'b1;
+        end
+    end
+
     // HELD REQUEST
     // The request is held in flops that only the chip reset clears, so the core can
     // read it after the toggle has crossed even if spi_cs_n has risen meanwhile.
-    wire load_read = (edges == 6'd7) && !frame_write;
-    wire load_write = (edges == 6'd31) && frame_write;
+    wire load_read = frame_ok && (edges == 6'd7) && !frame_write;
+    wire load_write = frame_ok && (edges == 6'd31) && frame_write;
 
     wire [23:0] request_next = load_write ? {1'b1, shift[29:23], shift[14:0], mosi} : {1'b0, shift[5:0], mosi, 16'd0};
 
@@ -133,7 +148,7 @@ module spi_slave (
         if (!frame_rst_n) begin
             out_shift <= 15'd0;
             miso_q <= 1'b0;
-        end else if (!frame_write && (edges == 6'd15)) begin
+        end else if (frame_ok && !frame_write && (edges == 6'd15)) begin
             out_shift <= read_hold[14:0];
             miso_q <= read_hold[15];
         end else if (!frame_write && (edges > 6'd15) && (edges < 6'd31)) begin

@@ -7,6 +7,7 @@ module win_mgr (
     output        init_busy,
     input  [8:0]  hit_window,
     input         hit_issue,
+    input         hit_masked,
     output        hit_open,
     input         full_drop,
     input  [7:0]  full_slot,
@@ -77,7 +78,7 @@ module win_mgr (
             lost_valid <= 1'b0;
             lost_slot <= 8'd0;
         end else begin
-            lost_valid <= hit_lost;
+            lost_valid <= hit_lost && !hit_masked;
             lost_slot <= hit_slot;
         end
     end

@@ -28,13 +28,6 @@ proofs=$!
 # FUNCTION
 step function signoff run signoff/bield.toml --only lock,design,bench,coverage,mutants
 
-# REVISION 1.1 (ECO 1) ON ITS PATCHED COPY
-step eco1_function bash -c 'make eco1-sources && signoff run signoff/bield_eco1.toml --only lock,design,bench,coverage,mutants'
-step eco1_plan make eco1-plan
-step eco1_plan_fault make eco1-plan-fault
-step release_base_case make release-base-case
-step release_base_fault make release-base-fault
-
 # MEMORY FAULTS, OUTSIDE THE SIGN-OFF BENCH
 step mbist_faults make mbist-faults
 step mbist_faults_fault make mbist-faults-fault

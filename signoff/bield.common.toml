@@ -125,7 +125,13 @@ reason = "read data held in the core from about 60 ns after the 8th rising spi_s
 [[crossing]]
 scheme = "static"
 from = ["core.reset_ctrl.core_chip_sync.stage2"]
-reason = "the core chip reset releases the SPI request flops while they take no spi_sclk edge, since held is clocked only at the 8th or 32nd edge of a frame and request_toggle keeps its value until then"
+reason = "the core chip reset releases the SPI request flops while they take no loading spi_sclk edge: held and request_toggle load only at the 8th or 32nd rising edge of a frame whose first rising edge came after rst_n rose (frame_ok), at least 700 ns after it at 10 MHz, and the chip reset is released within three core cycles of that rise"
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["core.spi_slave.frame_ok*"]
+modes = ["func", "mbist"]
+reason = "rst_n clears frame_ok directly, because a frame may start as soon as rst_n rises. A release near a rising spi_sclk edge can change the flop only at a frame's first edge, where either value gives the whole frame or none of it, and it settles 700 ns before the 8th edge reads it"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "core.dp_reset_active", "core.reset_ctrl.link_request"]
