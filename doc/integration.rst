@@ -29,7 +29,7 @@ Bring-up
 
 1. Hold ``rst_n`` low for at least 100 ns with all clocks running, with
    ``test_mode`` and ``scan_en`` low.
-2. Release ``rst_n``, then read ``ID`` (0xB1E1) and poll ``STATUS`` until bit
+2. Release ``rst_n``, then read ``ID`` (0xB1E2) and poll ``STATUS`` until bit
    0 is low.
 3. Write ``LATENCY`` and ``NWIN_EXTRA``.
 4. Pulse ``ts_reset`` for one link cycle at the start of the run, together

@@ -154,9 +154,10 @@ Timestamp and triggers
 
 The chip timestamp is a 12-bit count of link edges. If ``ts_reset`` is high at
 link edge ``k``, the timestamp is 0 in the cycle after edge ``k``, 1 after edge
-``k+1``, and so on, wrapping from 4095 to 0. After ``rst_n`` it starts from 0
-in the same way at the first edge at which the link reset synchronizer has
-released.
+``k+1``, and so on, wrapping from 4095 to 0. After ``rst_n`` rises, the same
+holds with ``k`` the second link edge after the rise, so a trigger sampled at
+the third edge has the stamp 0. When ``rst_n`` rises just before a link edge,
+the count starts one edge later.
 
 Each link edge at which ``trigger`` is high is one trigger, stamped with the
 timestamp of the cycle that ends at that edge. A trigger sampled at edge
@@ -177,9 +178,13 @@ reset or initializing is dropped and counted in the same register.
 
 Hits accepted into a selected window after the trigger's readout has read that
 window's record are not sent for that trigger. Whether a hit arriving in the
-2 us after the trigger edge is included is therefore free. A hit whose
-window ended more than 2 us before the trigger edge is always included, if it
-was accepted.
+2 us after the trigger edge is included is therefore free. A hit whose last
+nibble was sampled more than 2 us before the trigger edge is always included
+if it was accepted, unless it waited in its link FIFO through an
+initialization or for a free cell. While the writer takes hits, a hit enters
+the table pipeline 80 to 100 ns after the link edge that samples its last
+nibble. Each hit or retirement that enters first adds a core cycle, and the
+total stays below 0.4 us.
 
 Windows and lost hits
 ---------------------
@@ -243,13 +248,12 @@ with the links, so whether a hit taken within 1 us of the 32nd ``spi_sclk``
 edge of the write is masked is free. Each hit is either handled as before or
 discarded uncounted, never partly.
 
-``LINK_MASK`` reads back the value written in bits 7:0, and bits 15:8 read 0
-and ignore writes. It is cleared only by ``rst_n``. A link reset, core reset,
-restart (``ts_reset``), MBIST and an SPI frame reset leave it unchanged, and it
-applies again as soon as hits flow after them. During MBIST the datapath takes
-no hits, so the mask has no effect there. The ``LINK_MASK`` flip-flops are not
-on the scan chains (see the specification), so after a scan test ``rst_n``
-must be applied before use.
+``LINK_MASK`` reads back the value written. It is cleared only by ``rst_n``.
+A link reset, core reset, restart (``ts_reset``), MBIST and an SPI frame reset
+leave it unchanged, and it applies again as soon as hits flow after them.
+During MBIST the datapath takes no hits, so the mask has no effect there. The
+``LINK_MASK`` flip-flops are not on the scan chains (see the specification),
+so after a scan test ``rst_n`` must be applied before use.
 
 Readout stream
 --------------
@@ -280,7 +284,8 @@ two words for each hit, and a trailer. Every word carries its type in bits
 The trailer flags are: bit 0, a selected window was missing (retired or
 stale when the trigger was matched); bit 1, hits were lost in a selected
 window (loss flag or 63 hits); bit 2, an uncorrectable error ended a window.
-The hit count is the number of hits sent in the event.
+A missing window is not read, so it sets bit 0 alone. The hit count is the
+number of hits sent in the event.
 
 The windows are sent in time order. Within a window the hits come newest
 first, in the reverse order of their acceptance by the writer. The order of
@@ -350,10 +355,11 @@ write to it or to a read-only register does nothing.
 Registers
 ---------
 
-Registers are 16 bits wide. Counters count events in the core, saturate at
-65535, and are cleared by a write of any value. An event counted in the same
-core cycle as the clearing write is lost. A read that meets an increment in
-the same cycle returns the value before it.
+Registers are 16 bits wide. Bits outside a register's fields read 0 and ignore
+writes. Counters count events in the core, saturate at 65535, and are cleared
+by a write of any value. An event counted in the same core cycle as the
+clearing write is lost. A read that meets an increment in the same cycle
+returns the value before it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -377,7 +383,7 @@ the same cycle returns the value before it.
      - ``LATENCY``
      - RW
      - 640
-     - trigger latency in link cycles, bits 9:0
+     - trigger latency in link cycles, 0 to 1023 (bits 9:0)
    * - 0x03
      - ``NWIN_EXTRA``
      - RW
@@ -387,7 +393,7 @@ the same cycle returns the value before it.
      - ``STATUS``
      - R
      - see below
-     - bit 0 core busy (reset or initializing), bit 1 MBIST running, bit 2 MBIST done, bit 3 MBIST failed, bit 4 store re-initialized after an uncorrectable pointer (sticky, cleared by a write of 1 to this bit), bit 5 readout stopped by ``ro_ready``
+     - bit 0 core busy (reset or initializing), bit 1 MBIST running, bit 2 MBIST done, bit 3 MBIST failed, bit 4 store re-initialized after an uncorrectable pointer (sticky, cleared by a write of 1 to this bit), bit 5 readout stopped (``ro_ready`` low as synchronized to the core clock, whether or not words wait, and also through a datapath reset and MBIST)
    * - 0x05
      - ``MBIST_FAIL``
      - R
@@ -397,7 +403,7 @@ the same cycle returns the value before it.
      - ``FREE_COUNT``
      - R
      - 8192
-     - free cells, bits 13:0
+     - 8192 minus the cells of accepted hits whose windows are not yet retired, bits 13:0
    * - 0x07
      - ``HITS_ACCEPTED``
      - counter
@@ -447,7 +453,7 @@ the same cycle returns the value before it.
      - ``BANK_LOAD0`` to ``BANK_LOAD7``
      - counter
      - 0
-     - accesses (reads and writes) granted at each bank
+     - core cycles in which the datapath reads or writes the bank (MBIST accesses are not counted)
    * - 0x18
      - ``ECC_INJECT``
      - RW
@@ -467,7 +473,8 @@ specification). Bit 63 is not covered by the code and is ignored when a cell is
 read, so a flip of bit 63 is no error, and two flips of one bit cancel. The arm
 bits read 0 once the injection is done, and the bit positions keep their value.
 
-The ``STATUS`` reset value is 1 (core busy) until the core has initialized.
+The ``STATUS`` reset value is 1 (core busy) until the core has initialized,
+with bit 5 also set while ``ro_ready`` is low.
 Counters and configuration registers are cleared only by ``rst_n``.
 
 ``CTRL`` bits act once for each write with the bit set. ``MBIST_START`` takes
@@ -491,7 +498,7 @@ Resets
      - 5 link cycles (100 ns)
    * - link reset
      - ``CTRL.LINK_RESET``
-     - link receivers, timestamp, trigger capture, both sides of the link and trigger FIFOs, and the core datapath as for a core reset
+     - link receivers, timestamp, trigger numbering, both sides of the link and trigger FIFOs, and the core datapath as for a core reset
      - made by the chip: 16 core cycles
    * - core reset
      - ``CTRL.CORE_RESET``, MBIST, an uncorrectable free-chain pointer
@@ -508,6 +515,10 @@ Resets
 
 The register file, the counters, the MBIST result and the event counts that
 cross from the link side are cleared only by ``rst_n``.
+
+A trigger during a link reset is dropped and counted, as during a core reset.
+A link reset while ``ts_reset`` is high interrupts the restart, which resumes
+when the link reset ends.
 
 Hits and triggers that wait in the link and trigger FIFOs when a core reset
 begins, or are on their way from there to the writer or the matcher, are

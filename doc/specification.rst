@@ -266,8 +266,9 @@ an initialization sweep writes every record empty and sets every slot's
 The retirement age is at least the latency plus 89 link cycles (three windows
 and 1 us take 74), which covers the longest path of a trigger from its pad to
 its references, so a window selected by a trigger is never retired before the
-trigger holds it. At the largest latency, 12.8 us, a window is retired 14.7 us
-after its start, inside the 40.96 us that the table spans.
+trigger holds it. At the largest latency, 1023 link cycles (20.46 us), the age
+is 140 windows, so a window is retired 22.4 us after its start, inside the
+40.96 us that the table spans.
 
 The core reads the timestamp through a Gray-coded two-flop crossing and uses
 it two cycles later. A restart request crosses with the same two flops but is
@@ -319,8 +320,9 @@ drop found at S2 does not set ``lost`` when a retirement of the same slot
 issued right behind it, because the flag then belongs to the next window.
 
 A splice onto a chain whose only cell is taken in the same cycle starts a new
-chain and writes nothing. ``FREE_COUNT`` counts cells in the free FIFO and in
-flight as free.
+chain and writes nothing. ``FREE_COUNT`` is 8192 minus the cells of accepted
+hits whose windows are not yet retired, so cells in the free FIFO and in flight
+count as free.
 
 The retirement cursor moves at most one window every second cycle. Its
 decision uses the epoch and reference count of its slot as registered in the
@@ -342,7 +344,9 @@ Bit 63 of a cell is outside the code and is ignored when read. Any
 uncorrectable word met by the free walker makes the store re-initialize,
 including a double error in the hit bits of a retired cell, because the code
 cannot tell which bits failed. A two-bit ``ECC_INJECT`` therefore re-initializes
-the store once its window is retired and the walker reaches the cell.
+the store once its window is retired and the walker reaches the cell, unless
+the cell holds the window's oldest hit, which the next splice rewrites before
+the walker can read it.
 
 Throughput
 ----------
@@ -427,7 +431,8 @@ leave it within two cycles of their own clock.
   in the slower domain.
 - ``ts_reset`` is sampled by a link flop. Its request crosses into the core
   through ``sync2`` and holds the core datapath in reset while it is high and
-  16 core cycles more, so one link cycle is enough.
+  16 core cycles more, so one link cycle is enough. The link reset clears
+  that flop, so a restart pauses while a link reset lasts.
 - The SPI shift register is cleared asynchronously while ``spi_cs_n`` is high.
   The request toggle toward the core is not reset by ``spi_cs_n``. The core
   side follows it while in reset, so a toggle left over from before a reset
