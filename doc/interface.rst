@@ -216,8 +216,8 @@ and counted without setting the loss flag.
 Link mask
 ---------
 
-Revision 1.1 adds ``LINK_MASK``, so that a broken or noisy front end can be
-silenced without a link reset and without filling the store. While bit ``n``
+``LINK_MASK`` silences a broken or noisy front end without a link reset and
+without filling the store. While bit ``n``
 is set, no hit of link ``n`` is written into a window.
 
 A masked link is received and served as before. Its receiver deframes hits and
@@ -251,9 +251,9 @@ discarded uncounted, never partly.
 ``LINK_MASK`` reads back the value written. It is cleared only by ``rst_n``.
 A link reset, core reset, restart (``ts_reset``), MBIST and an SPI frame reset
 leave it unchanged, and it applies again as soon as hits flow after them.
-During MBIST the datapath takes no hits, so the mask has no effect there. The
-``LINK_MASK`` flip-flops are not on the scan chains (see the specification),
-so after a scan test ``rst_n`` must be applied before use.
+During MBIST the datapath takes no hits, so the mask has no effect there.
+After a scan test ``rst_n`` must be applied before use, as for every
+register.
 
 Readout stream
 --------------
@@ -314,7 +314,10 @@ stops sending, and at most 8 more words with ``ro_valid`` high follow the
 first rising ``ro_clk`` edge at which ``ro_ready`` is low. The receiver must
 accept them. Sending resumes within 8 ``ro_clk`` cycles after ``ro_ready``
 returns high. While sending is stopped, events wait in the readout FIFO (512
-words) and triggers in the readout queue.
+words) and triggers in the readout queue. The readout takes a trigger from
+the queue only while the FIFO has room for its event's first words, so once
+the FIFO is full the queue fills, and later triggers are dropped and counted
+in ``TRIGGERS_DROPPED``.
 
 SPI register port
 -----------------
@@ -348,7 +351,9 @@ taken in the core clock cycle in which the read request reaches the core,
 within 100 ns of the 8th rising edge. ``spi_miso`` is low at all other times.
 
 A write takes effect in the core within 1 us of the 32nd rising edge. A frame
-that ends with fewer than 32 rising edges does nothing. ``spi_cs_n`` must be
+that ends with fewer than 32 rising edges does nothing, and so does a frame
+whose first rising edge comes before ``rst_n`` rises, however many edges
+follow the reset. ``spi_cs_n`` must be
 high for at least 200 ns between frames. An unused address reads 0, and a
 write to it or to a read-only register does nothing.
 
@@ -373,7 +378,7 @@ returns the value before it.
      - ``ID``
      - R
      - 0xB1E2
-     - identification: 0xB1E2 on revision 1.1, 0xB1E1 on release 1.0
+     - identification
    * - 0x01
      - ``CTRL``
      - W
@@ -463,7 +468,7 @@ returns the value before it.
      - ``LINK_MASK``
      - RW
      - 0
-     - bit ``n`` masks link ``n``, bits 7:0 (revision 1.1; an unused address on release 1.0)
+     - bit ``n`` masks link ``n``, bits 7:0
 
 A write to ``ECC_INJECT`` with bit 12 or 13 set arms an error injection.
 The next cell that the writer stores for a hit is written with its stored bit
@@ -553,7 +558,9 @@ Ordering where requests meet
   free walker wins over the readout walker. A loser repeats its read in the
   next cycle. The order is not visible at the pins.
 - The readout, retirement and a late hit on the window table: one request a
-  cycle enters the table pipeline, in this priority: retirement, readout,
-  writer. Each read sees every earlier write, through forwarding where the
+  cycle enters the table pipeline, in this priority: retirement, writer,
+  readout. A hit waiting at the writer goes ahead of a lookup, so the writer
+  keeps up with all links at full rate while retirement catches up after
+  ``LATENCY`` is lowered. Each read sees every earlier write, through forwarding where the
   table has not been written yet.
 - SPI against the datapath on a register: as stated under Registers.

@@ -186,7 +186,10 @@ Table pipeline
 ~~~~~~~~~~~~~~
 
 Every access to the window table passes one pipeline, one operation a cycle,
-chosen in this priority: retirement, readout lookup, hit. Each operation reads
+chosen in this priority: retirement, hit, readout lookup. A waiting hit goes
+ahead of a lookup because retirement can take every second cycle while the
+cursor catches up after ``LATENCY`` is lowered, and the links need 0.4 cycles
+in each one. Each operation reads
 its record on port A and, where it changes it, writes it on port B three
 stages later. Because a record can change between a read and its write, each
 read takes the newest of the table output and the records that later stages
@@ -207,7 +210,7 @@ forwarding alone, since the macro does not define that case.
   sees the new state and is dropped.
 - Lookup: returns head and count to the readout, with ``lost`` and the full
   state, and changes nothing.
-- Masked hit (revision 1.1): a hit whose link has its ``LINK_MASK`` bit set
+- Masked hit: a hit whose link has its ``LINK_MASK`` bit set
   is issued as any hit, so the arbiter pops it and the slot is read, but it
   enters stage 1 as an empty slot (``s1_hit`` low), and the window manager's
   loss update from its issue is suppressed. The bit is selected by the link
@@ -334,8 +337,10 @@ reported missing. After a datapath reset the core needs 258 cycles to load the
 cursor and sweep the table.
 
 The readout issues the lookups of an event at its start, one a cycle, and
-walks each window once its record is back. It reads a cell only while the
-readout FIFO has room for the words in flight (496 words). At most 5 words
+walks each window once its record is back. It starts an event and reads a
+cell only while the readout FIFO has room for the words in flight (at most
+496 words used a cycle before). At most the header or trailer and the four
+words of two cells follow one such check, so the FIFO never overflows. At most 5 words
 follow the first ``ro_clk`` edge with ``ro_ready`` low, and sending resumes
 about 6 cycles after it rises. These figures are inside the interface's
 limits of 8.
@@ -434,7 +439,11 @@ leave it within two cycles of their own clock.
   16 core cycles more, so one link cycle is enough. The link reset clears
   that flop, so a restart pauses while a link reset lasts.
 - The SPI shift register is cleared asynchronously while ``spi_cs_n`` is high.
-  The request toggle toward the core is not reset by ``spi_cs_n``. The core
+  A frame loads a request only if its first rising edge came after ``rst_n``
+  rose (``frame_ok``, cleared by ``rst_n`` itself, since a frame may start as
+  soon as ``rst_n`` rises), so a frame cut by the chip reset does nothing, and
+  the request flops take no loading edge while the core's chip reset is
+  released. The request toggle toward the core is not reset by ``spi_cs_n``. The core
   side follows it while in reset, so a toggle left over from before a reset
   never makes a request.
 - Event toggles from the link domain (framing errors, link drops, trigger
@@ -521,31 +530,10 @@ core) and are placed before detailed routing.
 Test
 ----
 
-Every flop of release 1.0 is a scan flop (``sg13g2_sdfrbp``) on one of 20 chains, balanced
+Every flop is a scan flop (``sg13g2_sdfrbp``) on one of 20 chains, balanced
 within 10 %, shifted at 25 MHz from ``core_clk``. Scan inputs are
 ``link_data[15:0]`` and ``link_frame[3:0]``, scan outputs ``ro_data[19:0]``
 through a mux at each output pad selected by ``test_mode``. A chain that
 passes from one clock tree to another has a lockup latch, and no chain ends
 on the first stage of a synchronizer. Spare cells stay off the chains. MBIST
 is started and read through SPI.
-
-Revision 1.1
-------------
-
-Revision 1.1 is a metal-only change of release 1.0 (ECO 1). It adds
-``LINK_MASK`` at 0x19 and reads ``ID`` as 0xB1E2. Every base layer of release
-1.0 stays, so the new logic is built from the spare cells placed with the
-release, and the changed RTL is written so that its new logic sits between
-signals that release 1.0 already has.
-
-- ``LINK_MASK`` is eight spare ``sg13g2_sdfrbp_1`` flops on the ungated core
-  clock and the core chip reset. Each flop's scan mux is its write enable
-  (``SCE`` from the address decode, ``SCD`` from the write data, ``D`` from
-  its own ``Q``), so the eight flops are not on the scan chains. In test
-  mode they keep their value only while no SPI write decodes to 0x19.
-- The read data of ``ID`` bits 1:0 and of ``LINK_MASK`` bits 7:0 are
-  selected in front of the SPI read hold, over release 1.0's read mux.
-- The masked-hit select (an 8-to-1 mux on the arbiter's output link number)
-  gates the data inputs of ``s1_hit`` and of the window manager's
-  ``lost_valid``.
-
