@@ -50,12 +50,12 @@
       "+test=workload",
       "+test=link_mask",
       "+test=mbist",
-      "+test=resets_chip",
+      "+test=resets_chip,spi_reset",
       "+test=resets_soft",
-      "+test=backpressure",
+      "+test=backpressure,readout_room",
       "+test=window_rules",
       "+test=held_windows",
-      "+test=late_restart",
+      "+test=late_restart,latency_catchup",
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -35,8 +35,11 @@ merge the results:
 
 A hit that reaches the chip within 30 link cycles before its trigger, or
 after it, may be left out of that trigger's event, as the interface note
-allows. Around every reset we mark an interval in which hits may be accepted,
-dropped at the link FIFO or dropped by the writer.
+allows. A hit that reaches the chip from 30 link cycles before the trigger
+edge to 2 us after it may also be in the event, when some set accepts it into
+a selected window, even if no set's readout has seen it by then. Around every
+reset we mark an interval in which hits may be accepted, dropped at the link
+FIFO or dropped by the writer.
 
 Some outcomes depend on timing that the five sets do not bound, because they
 do not change steadily with the delays. We widen them directly:
@@ -48,7 +51,14 @@ do not change steadily with the delays. We widen them directly:
   writer within 24 core cycles of each other, each of them may be sent or
   dropped;
 - a trigger that finds the readout queue within two places of full in any set
-  may be dropped, and counts as accepted or dropped.
+  may be dropped, and counts as accepted or dropped;
+- the trigger counters read in ``readout_room`` while ``ro_ready`` is low may
+  lie two beyond the range of the sets, because a readout that cannot start
+  an event holds no trigger beside the eight in the queue;
+- in ``latency_catchup``, where ``trigger`` is high at every link edge, a
+  trigger that every set drops at a full queue may still be queued. Its event
+  is checked for its header and for carrying no hit, and not for its trailer
+  flags.
 
 Stimulus files
 --------------
@@ -93,10 +103,12 @@ Readout stream, at each rising ``ro_clk`` edge with ``ro_valid`` high:
 - ``ro_valid`` low while ``rst_n`` is held low.
 
 SPI: register values against expected values or ranges, and ``spi_miso`` low
-at every rising edge outside the 16 read data bits. In ``workload``,
-``backpressure`` and ``window_rules``, which have no core reset after the
-first ``ts_reset``, ``TRIGGERS_DROPPED`` must equal the triggers missing in
-the stream and ``TRIGGERS_ACCEPTED`` the events received.
+at every rising edge outside the 16 read data bits. In a frame that ``rst_n``
+cuts, ``spi_miso`` must also be low at every rising edge after ``rst_n``
+falls. In ``workload``, ``backpressure``, ``window_rules``, ``readout_room``
+and ``latency_catchup``, which have no core reset after the first
+``ts_reset``, ``TRIGGERS_DROPPED`` must equal the triggers sent that gave no
+event in the stream, and ``TRIGGERS_ACCEPTED`` the events received.
 
 At the end of each run the bench drains the stream, waits until every window
 has retired and reads ``FREE_COUNT`` (8192) and the counters.
@@ -108,6 +120,15 @@ Runs are selected with ``+test=NAME`` and, for the random runs, ``+seed=N``.
 The sign-off tool appends ``+period_ns=10``, which sets the core clock. The
 link clock runs at 0.9985 times twice the core period (19.97 ns) from an odd
 phase, so its edges move over every phase of the core clock.
+
+``+test`` may name several cases separated by commas, and the run then plays
+them in turn. Between two cases the bench holds ``rst_n`` low, restarts its
+edge count, loads the next case's files and clears its own checks, and it
+releases ``rst_n`` at link edge 10 as at the start of a run. A failure names
+the case. The sign-off design check allows 12 runs, so ``spi_reset``,
+``readout_room`` and ``latency_catchup`` follow ``resets_chip``,
+``backpressure`` and ``late_restart`` in their runs. Each can also be run
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +143,7 @@ phase, so its edges move over every phase of the core clock.
        traffic use up the fresh cells before the measured window of 20,000
        core cycles. Triggers that find the queue full may be dropped.
      - Throughput, R8, activity for power
-   * - ``test=spi``
+   * - ``test=spi`` (not in the sign-off bench, ``test=link_mask`` holds all of it)
      - Reset value of every register (``STATUS`` 1 while initializing),
        read and write of ``LATENCY``, ``NWIN_EXTRA`` and ``ECC_INJECT`` with
        unused bits, writes to read-only and unused addresses, unused
@@ -194,8 +215,8 @@ phase, so its edges move over every phase of the core clock.
      - Random latency, window count, links, rates, triggers, ``ro_ready``
        stops, single-error injection and core resets
      - Mixed
-   * - ``test=link_mask`` (revision 1.1, in place of ``test=spi``)
-     - All of ``test=spi`` with ``ID`` 0xB1E2, then ``LINK_MASK``: readback
+   * - ``test=link_mask``
+     - All of ``test=spi``, then ``LINK_MASK``: readback
        (0xFFFF reads 0x00FF, 0xA55A reads 0x005A, ``ECC_INJECT`` and 0x1A
        unaffected); eight mask writes in mid-traffic (0x08, 0x00, 0x80,
        0x81, 0x01, 0x00, 0xFF, 0x00), each met by a hit of every link, with
@@ -206,7 +227,48 @@ phase, so its edges move over every phase of the core clock.
        through a core reset, a link reset, MBIST, a restart and a cut SPI
        frame, then cleared by ``rst_n``; the throughput phase with link 6
        masked, each other link within 8 hits of the same traffic unmasked
-     - ``LINK_MASK``, revised ``ID``
+     - ``LINK_MASK``
+   * - ``test=spi_reset`` (after ``resets_chip``)
+     - ``rst_n`` low for 100 ns inside SPI frames at 10 MHz, where rising
+       edge ``k`` comes ``90 + 100 (k - 1)`` ns after ``spi_cs_n`` falls.
+       Write frames to ``LATENCY`` with the reset over the 7th or 8th rising
+       edge (six places) or over the 31st or 32nd (four), each completed to
+       its 32nd edge and read back 1 us later as 640. Read frames of ``ID``
+       with the reset before or at the read request, each followed by a
+       normal read, and the configuration registers after them.
+       ``LINK_MASK`` writes of 0x0007 cut at four places, each read back as 0
+       and followed by ``STATUS`` without MBIST and ``CTRL`` 0. Whole frames
+       take effect, with ``spi_cs_n`` falling 3 ns after ``rst_n`` rises and
+       the first rising edge 50 ns later, or falling 50 ns before ``rst_n``
+       rises. Last, read frames with the reset in the data bits, in which
+       ``spi_miso`` must be low from the reset on. They read ``ID`` with the
+       reset from 1,950 and 2,550 ns, and ``LINK_MASK`` written 0x00FF with
+       the reset over the 32nd rising edge (from 3,095 and 3,185 ns). The
+       present RTL keeps shifting the read data out through and after the
+       reset (``spi_miso`` high at rising edges 20, 24 to 27 and 31 with the
+       reset from 1,950 ns), so the run fails at the first of these frames
+     - SPI port and chip reset
+   * - ``test=readout_room`` (after ``backpressure``)
+     - ``LATENCY`` 640, ``NWIN_EXTRA`` 2 and no hits. A trigger every 50 link
+       cycles (1 us) while ``ro_ready`` is low for 300 us, and 40 more after
+       it rises. The readout FIFO fills with events of a header and a
+       trailer, the queue with eight triggers, and later triggers are
+       dropped. ``TRIGGERS_ACCEPTED`` (255 to 276) and ``TRIGGERS_DROPPED``
+       (21 to 42) are read while ``ro_ready`` is still low. Every accepted
+       event then leaves whole and in trigger order, and both counters equal
+       the stream at the end
+     - Readout timing and flow control, room in the readout FIFO
+   * - ``test=latency_catchup`` (after ``late_restart``)
+     - ``LATENCY`` 1023 and links idle for 40 us, then three bursts 30 us
+       apart. Each burst has all eight links at full rate, stamped with the
+       current time, and a trigger at every link edge for 7 us. ``LATENCY``
+       is written 500 so that it acts 2 us into the burst, which makes the
+       retirement cursor catch up 65 windows, and 1023 again after the
+       burst. Every trigger selects idle windows, whichever value it meets.
+       ``HITS_DROPPED_LINK`` is 0 after each burst and at the end, the hit
+       counters add up to the hits sent, and triggers under the restored
+       ``LATENCY`` read the last burst's hits
+     - Table pipeline priority at ``LINK_FIFO_DEPTH`` 2
    * - ``test=mbist_faults`` (not in the sign-off bench)
      - Six memory faults, one at a time: a stuck-at bit and a coupling fault
        in bank 5, in the window table and in the readout FIFO. After each
@@ -327,13 +389,65 @@ each was removed. The build took 7 minutes and the run 12. With fault 3
 moved, the run failed on ``MBIST_FAIL`` 0x0200 where 0x0100 was expected.
 Run 22's final netlist (release 1.0) gave the same results.
 
+Link FIFO depth 8
+-----------------
+
+The sign-off bench runs the built ``LINK_FIFO_DEPTH`` of 2 and may not
+override a parameter. ``make bench-depth`` (``scripts/bench_depth.sh``) runs
+``readout_room``, ``latency_catchup`` and ``spi_reset`` on a copy of the RTL
+in which 8 is the default of ``bield_top``. The bench is built with the
+sign-off bench's Verilator options and the kit's cell, pad and SRAM models,
+with the copy of the cell model that ``mbist_faults`` uses and ASSIGNIN
+waived for the pads' inout pins. The script prints one line for each run,
+with the first failure, and it fails on any failure, on a missing log and on
+a log without a verdict. ``--rtl DIR`` takes another RTL and ``--depth N``
+another depth, and further arguments name other runs.
+
+``make bench-depth-fault`` runs it on release 1.1.1's RTL (release 1.0's
+sources at commit 574903e with ``eco/rtl.patch``), which must fail in
+``readout_room`` and ``spi_reset``. The kit models make a run three to five
+times slower than in the sign-off bench (2 to 6 s), and the build takes
+about 25 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, depth
+     - ``readout_room``
+     - ``latency_catchup``
+     - ``spi_reset``
+   * - present, 8
+     - pass
+     - pass
+     - fail, ``spi_miso`` high at rising edge 20 after ``rst_n`` fell
+   * - present, 2
+     - pass
+     - pass
+     - fail, as at depth 8
+   * - release 1.1.1, 8
+     - fail, FIFO level assertion in ``readout``
+     - pass
+     - fail, ``LATENCY`` reads 0x0100 after a write frame cut at 595 ns
+   * - release 1.1.1, 2 (sign-off bench)
+     - fail, as at depth 8
+     - fail, ``HITS_DROPPED_LINK`` reads 15 after the first burst
+     - fail, as at depth 8
+
+Release 1.1.1 passes ``latency_catchup`` at depth 8, because ten hits
+waiting on each link (eight in the FIFO and two in the arbiter) outlast the
+catch-up. In trial cases that lowered ``LATENCY`` to 200 or 100 instead of
+500, it dropped no hit at depth 8 either, against 26 and 6 at depth 2.
+
 Assertions in the RTL
 ---------------------
 
 The RTL runs of the bench evaluate the RTL's immediate assertions, and a
 failed one fails the run. The netlists carry none, and the mutation check
-reads the RTL without them. The SRAM wrappers hold the macros' access rules
-in their DATASHEET RULES blocks:
+reads the RTL without them. In ``readout_room`` a readout that overruns its
+FIFO stops the RTL run at the FIFO level assertion in ``readout``. Without
+assertions the same run fails on the counters read while ``ro_ready`` is low,
+and without those reads on the first event after it rises. The SRAM wrappers
+hold the macros' access rules in their DATASHEET RULES blocks:
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +497,18 @@ Not checked
   are not sent then.
 - Scan, and ``test_mode`` apart from the SPI write in ``spi``. The bench
   holds ``scan_en`` low.
+- The table pipeline's priority at a link FIFO depth above 2. At
+  ``LINK_FIFO_DEPTH`` 8 the FIFOs hold the hits of the whole catch-up in
+  ``latency_catchup``, so no hit is dropped even when lookups go ahead of
+  waiting hits (see Link FIFO depth 8).
 
 Mutation check
 --------------
+
+The figures in this section were measured with ``test=spi`` in place of
+``test=link_mask`` and without the three cases that now follow
+``resets_chip``, ``backpressure`` and ``late_restart``. The present bench has
+not been through the mutation check.
 
 With the sign-off bench (the twelve runs of ``design.json``, with
 ``held_windows``) the sign-off draw catches 26 of 30 mutants over all modules

@@ -145,6 +145,16 @@ check-layout-fault: $(BUILD)/cts.odb $(BUILD)/placed.odb
 readout-margins: $(LAYOUT_DB)
 	for corner in slow fast; do MARGIN_CORNER=$$corner MARGIN_DB=$(LAYOUT_DB) $(OPENROAD) scripts/readout_margins.tcl || exit 1; done
 
+# SLACK AT THE LINK_MASK AND SPI REQUEST FLOPS
+# Worst setup and hold slack of their D and SCD pins in every mode at both
+# corners, for the run record. A mode in which a pin group takes no check
+# prints it as untimed; a group that matches no pin stops the target.
+.PHONY: endpoint-slack
+endpoint-slack: $(BUILD)/final.odb
+	set -o pipefail; for mode in func mbist shift capture; do for corner in slow fast; do \
+	  SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
+	done; done | tee $(BUILD)/reports/endpoint_slack.log | grep '^slack '
+
 # FLOORPLAN RULES
 CHECK_STAGE ?= placed
 

@@ -1,3 +1,4 @@
+import bisect
 from collections import deque
 
 # CHIP CONSTANTS
@@ -12,8 +13,7 @@ INIT_CYCLES = 300
 MBIST_CYCLES = 10300
 DEFAULT_LATENCY = 640
 DEFAULT_NWIN = 2
-ID_VALUE = 0xB1E1
-ID_VALUE_1_1 = 0xB1E2          # revision 1.1
+ID_VALUE = 0xB1E2
 
 # Register addresses
 REG_ID = 0x00
@@ -34,7 +34,7 @@ REG_ECC_UNCORRECTABLE = 0x0E
 REG_LOST_REINIT = 0x0F
 REG_BANK_LOAD = 0x10
 REG_ECC_INJECT = 0x18
-REG_LINK_MASK = 0x19           # revision 1.1
+REG_LINK_MASK = 0x19
 
 COUNTERS = {
     REG_ACCEPTED: "accepted",
@@ -68,6 +68,8 @@ OP_RST_LINK_STOP = 0x10        # rst_n low for data ns, link_clk stopped until a
 OP_TEST_WRITE = 0x11           # SPI write frame clocked by core_clk in test_mode
 OP_ACCEPTED_SEEN = 0x13        # HITS_ACCEPTED is data plus the hits of free mask outcome seen since the last such check
 OP_LINK_RATE = 0x14            # per-link hit counts, data 0 and 1 bound the reference window, 2 and 3 the masked one
+OP_COUNTER = 0x15              # counter at addr, data <= value <= arg2
+OP_RESET_FRAME = 0x16          # frame with rst_n low from arg3 ns (signed) after spi_cs_n falls, addr bit 7 for a write
 
 # Core cycles around a core reset in which a hit that reached its link FIFO may be discarded
 FLIGHT_BEFORE = 30
@@ -77,8 +79,14 @@ FLIGHT_KEEP = 2 * (RESET_CYCLES + INIT_CYCLES) + 200
 # Core cycles within which hits of different links may reach the writer in either order
 ORDER_SPREAD = 24
 
+# A hit that reaches the chip in this interval around its trigger edge (core cycles) may be
+# in the event or not, whenever the readout reads the window
+NEAR_BEFORE = 60
+NEAR_AFTER = 200
+
 # SPI frame timing, in link cycles from the action edge
 SPI_FRAME_TICKS = 162
+RESET_FRAME_NS = 100           # rst_n pulse of OP_RESET_FRAME
 SPI_SPACING = 185
 SPI_EFFECT_MAX = 100           # core cycles after the 32nd rising edge
 SPI_LAST_EDGE = 319            # core cycles from the action to the 32nd rising edge
@@ -155,6 +163,7 @@ class Scenario:
         self.vanish = []           # (low, high) core cycles in which a link receiver may be reset
         self.ecc = []              # (core time of arming, kind, bits)
         self.reinit_hint = None
+        self.queue_free = False    # a trigger that every set drops at a full queue may be queued
 
     def add_hit(self, link, start, ts, pixel, tot, flags):
         hit = Hit(len(self.hits), link, start, ts, pixel, tot, flags)
@@ -246,6 +255,19 @@ class Result:
         self.watched = set()       # hits of free mask outcome that some order writes
 
 
+def reset_frame(edge, delay, addr, offset):
+    """Core times of the chip reset and of the write, or None, of an OP_RESET_FRAME."""
+    if offset >= 0x8000:
+        offset -= 0x10000
+    start = 2 * edge + delay // 10
+    reset = start + max(offset, 0) // 10
+    lead = 50 if offset + RESET_FRAME_NS <= 0 else 90
+    whole = offset + RESET_FRAME_NS < lead
+    if not (addr & 0x80 and whole):
+        return reset, None
+    return reset, start + (max(-offset, 0) + lead + 3100) // 10
+
+
 def mask_timeline(sc):
     """LINK_MASK values in core time: (time, value, written), cleared by rst_n."""
     timeline = [(0, 0, False)]
@@ -254,6 +276,11 @@ def mask_timeline(sc):
             timeline.append((2 * edge + SPI_LAST_EDGE + delay // 10, data & 0xFF, True))
         elif op in (OP_RST, OP_RESET_HOLD, OP_RST_LINK_STOP):
             timeline.append((2 * edge, 0, False))
+        elif op == OP_RESET_FRAME:
+            reset, write = reset_frame(edge, delay, addr, arg3)
+            timeline.append((reset, 0, False))
+            if write is not None and addr & 0x7F == REG_LINK_MASK:
+                timeline.append((write, data & 0xFF, True))
     timeline.sort(key=lambda t: t[0])
     return timeline
 
@@ -307,8 +334,13 @@ def simulate(sc, v, reinit=None):
         frame_end = 2 * (edge + SPI_FRAME_TICKS)
         if op in (OP_SPI_WRITE, OP_TEST_WRITE):
             timed.append((frame_end + v.spi, "write", addr, data, index))
-        elif op in (OP_SPI_EXPECT, OP_SPI_RANGE, OP_SUM_RANGE, OP_TRIGGER_COUNT, OP_ACCEPTED_SEEN):
+        elif op in (OP_SPI_EXPECT, OP_SPI_RANGE, OP_SUM_RANGE, OP_TRIGGER_COUNT, OP_ACCEPTED_SEEN, OP_COUNTER):
             timed.append((2 * edge + 2 * 40, "read", addr, data, index))
+        elif op == OP_RESET_FRAME:
+            reset, write = reset_frame(edge, delay, addr, arg3)
+            timed.append((reset, "rst", 0, RESET_FRAME_NS, index))
+            if write is not None:
+                timed.append((write + v.spi, "write", addr & 0x7F, data, index))
         elif op == OP_TS_RESET:
             timed.append((2 * edge, "ts_reset", 0, data, index))
         elif op in (OP_RST, OP_RESET_HOLD, OP_RST_LINK_STOP):
@@ -770,6 +802,9 @@ def merge(sc, results):
     exp = Expected()
     exp.watched = set().union(*(r.watched for r in results))
     zones = sc.zones
+    accepted = [h for h in sc.hits if any(r.hit_status.get(h.id) == "accepted" for r in results)]
+    accepted.sort(key=lambda h: h.start)
+    starts = [h.start for h in accepted]
     for trig in sc.triggers:
         outs = [r.outcomes[trig.id] for r in results]
         served = [o for o in outs if not o.dropped]
@@ -781,6 +816,10 @@ def merge(sc, results):
             # every variant lost the event in a reset: only its form is checked
             present = served
             wild = True
+        queued_anyway = not served and sc.queue_free and all(o.stamp is not None for o in outs)
+        if queued_anyway:
+            present = outs
+            droppable = True
         for o in outs:
             if o.trailer_out is not None and in_zone(zones, o.trailer_out, 40):
                 droppable = True
@@ -808,12 +847,20 @@ def merge(sc, results):
             must = ids if must is None else must & ids
             for h in o.hits:
                 seen[h] = True
+        windows = {w for o in present for w, held in o.windows if held}
+        low = bisect.bisect_left(starts, trig.edge - NEAR_BEFORE // 2 - 9)
+        high = bisect.bisect_right(starts, trig.edge + NEAR_AFTER // 2 - 9)
+        for hit in accepted[low:high]:
+            if hit.ts >> 3 in windows:
+                seen[hit.id] = True
         must = must or set()
         care = 7
         for o in present[1:]:
             care &= ~(o.flags ^ first.flags)
         for o in present:
             care &= ~o.free_flags
+        if queued_anyway:
+            care = 0
         event["flags"] = first.flags & care
         event["care"] = care
         hits = []

@@ -140,12 +140,15 @@ module spi_slave (
     // MISO SHIFT
     // Each bit is launched by the rising edge that samples the one before it, so it has a
     // whole period to reach the master. The hold register was loaded hundreds of
-    // nanoseconds before the 16th rising edge.
+    // nanoseconds before the 16th rising edge. The chip reset clears these flops as well,
+    // so a read frame that it cuts sends nothing more. They take 0 for the rest of such
+    // a frame, so the release of that reset changes nothing.
+    wire       miso_rst_n = frame_rst_n && rst_n;
     reg [14:0] out_shift;
     reg        miso_q;
 
-    always @(posedge sclk or negedge frame_rst_n) begin
-        if (!frame_rst_n) begin
+    always @(posedge sclk or negedge miso_rst_n) begin
+        if (!miso_rst_n) begin
             out_shift <= 15'd0;
             miso_q <= 1'b0;
         end else if (frame_ok && !frame_write && (edges == 6'd15)) begin

@@ -28,6 +28,10 @@ proofs=$!
 # FUNCTION
 step function signoff run signoff/bield.toml --only lock,design,bench,coverage,mutants
 
+# THE REPAIR'S RUNS AT LINK_FIFO_DEPTH 8
+step bench_depth make bench-depth
+step bench_depth_fault make bench-depth-fault
+
 # MEMORY FAULTS, OUTSIDE THE SIGN-OFF BENCH
 step mbist_faults make mbist-faults
 step mbist_faults_fault make mbist-faults-fault

@@ -21,6 +21,14 @@ module bield_tb;
   localparam logic [7:0] OP_RST_LINK_STOP = 8'h10;
   localparam logic [7:0] OP_TEST_WRITE    = 8'h11;
   localparam logic [7:0] OP_FAULT         = 8'h12;
+  localparam logic [7:0] OP_ACCEPTED_SEEN = 8'h13;
+  localparam logic [7:0] OP_LINK_RATE     = 8'h14;
+  localparam logic [7:0] OP_COUNTER       = 8'h15;
+  localparam logic [7:0] OP_RESET_FRAME   = 8'h16;
+
+  localparam logic [15:0] ID_VALUE = 16'hB1E2;
+  localparam int RATE_SLACK = 8;                 // hits of one link, two events' worth
+  localparam real RESET_NS = 100.0;              // rst_n pulse of OP_RESET_FRAME
 
   localparam logic [23:0] END_EDGE = 24'hFFFFFF;
   localparam int HIT_ENTRIES = 65536;
@@ -77,26 +85,60 @@ module bield_tb;
   logic [95:0] action_mem [0:ACTION_ENTRIES-1];
   logic [79:0] event_mem [0:EVENT_ENTRIES-1];
 
-  string run_name;
-  string folder;
+  // +test may name several cases, separated by commas, which one run plays in turn.
+  string case_names [$];
+  int case_number = 0;
   int seed;
+  int watchdog_us = 0;
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (link cycle %0d, %0t)", reason, link_cycle, $realtime);
+    if (case_names.size() > 1)
+      $display("BENCH FAIL %s (case %s, link cycle %0d, %0t)", reason, case_names[case_number], link_cycle, $realtime);
+    else
+      $display("BENCH FAIL %s (link cycle %0d, %0t)", reason, link_cycle, $realtime);
     $finish;
   endtask
 
-  initial begin
-    run_name = "workload";
-    void'($value$plusargs("test=%s", run_name));
+  function automatic string case_folder(input int number);
     if ($value$plusargs("seed=%d", seed))
-      folder = $sformatf("tests/cases/%s_%0d", run_name, seed);
-    else
-      folder = $sformatf("tests/cases/%s", run_name);
+      return $sformatf("tests/cases/%s_%0d", case_names[number], seed);
+    return $sformatf("tests/cases/%s", case_names[number]);
+  endfunction
+
+  function automatic int last_action_edge();
+    int last;
+    last = 0;
+    for (int a = 0; a < ACTION_ENTRIES && action_mem[a][95:72] != END_EDGE; a++)
+      last = int'(action_mem[a][95:72]);
+    return last;
+  endfunction
+
+  task automatic load_case(input int number);
+    string folder;
+    folder = case_folder(number);
     $readmemh({folder, "/hits.mem"}, hit_mem);
     $readmemh({folder, "/triggers.mem"}, trigger_mem);
     $readmemh({folder, "/actions.mem"}, action_mem);
     $readmemh({folder, "/events.mem"}, event_mem);
+  endtask
+
+  // The watchdog covers every case of the run, so each action file is read once here.
+  initial begin
+    string list;
+    int start;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == 8'h2C) begin
+        case_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    for (int number = case_names.size() - 1; number >= 0; number--) begin
+      load_case(number);
+      watchdog_us += last_action_edge() / 50 + 600;
+    end
   end
 
   // CLOCKS
@@ -132,7 +174,8 @@ module bield_tb;
 
   int link_cycle = 0;
   longint core_cycle = 0;
-  always @(posedge link_clk) link_cycle <= link_cycle + 1;
+  logic link_restart = 1'b0;
+  always @(posedge link_clk) link_cycle <= link_restart ? 0 : link_cycle + 1;
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
   // LINK AND TRIGGER DRIVERS
@@ -230,6 +273,69 @@ module bield_tb;
     #200;
   endtask
 
+  // FRAME ACROSS A CHIP RESET
+  // rst_n falls offset ns after spi_cs_n (before it, if negative) for RESET_NS. A frame
+  // that starts after rst_n has risen begins at the earliest the interface allows, with
+  // its first rising edge 50 ns after spi_cs_n falls.
+  real reset_fall;
+  real reset_rise;
+  logic reset_done;
+
+  task automatic reset_advance(input real moment);
+    if (rst_n && !reset_done && reset_fall <= moment) begin
+      #(reset_fall - $realtime);
+      rst_n = 1'b0;
+    end
+    if (!rst_n && reset_rise <= moment) begin
+      #(reset_rise - $realtime);
+      rst_n = 1'b1;
+      reset_done = 1'b1;
+    end
+    #(moment - $realtime);
+  endtask
+
+  task automatic reset_frame(input logic write, input logic [6:0] addr, input logic [15:0] data,
+                             input int offset, output logic whole);
+    logic [31:0] frame;
+    real cs_fall;
+    real lead;
+    real edge_time;
+    string kind;
+    kind = write ? "write" : "read";
+    frame = {write, addr, 8'h00, data};
+    spi_value = 16'h0;
+    reset_done = 1'b0;
+    cs_fall = $realtime + (offset < 0 ? real'(-offset) : 0.0);
+    reset_fall = $realtime + (offset > 0 ? real'(offset) : 0.0);
+    reset_rise = reset_fall + RESET_NS;
+    lead = (reset_rise <= cs_fall) ? 50.0 : 90.0;
+    whole = (reset_rise < cs_fall + lead);
+
+    reset_advance(cs_fall);
+    spi_cs_n = 1'b0;
+    edge_time = cs_fall + lead;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      reset_advance(edge_time - 40.0);
+      spi_mosi = frame[31 - bit_index];
+      reset_advance(edge_time);
+      spi_sclk = 1'b1;
+      if (!write && bit_index >= 16 && (whole || reset_fall > edge_time))
+        spi_value[31 - bit_index] = spi_miso;
+      else if (spi_miso !== 1'b0)
+        fail($sformatf("spi_miso not low at rising edge %0d of a %s frame to 0x%02h with rst_n low from %0d ns",
+                       bit_index + 1, kind, addr, offset));
+      reset_advance(edge_time + 50.0);
+      spi_sclk = 1'b0;
+      edge_time += 100.0;
+    end
+    reset_advance(edge_time);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    reset_advance(edge_time + 260.0);
+    if (!reset_done)
+      reset_advance(reset_rise);
+  endtask
+
   task automatic spi_write(input logic [6:0] addr, input logic [15:0] data);
     spi_frame(1'b1, addr, data, 32);
   endtask
@@ -269,6 +375,9 @@ module bield_tb;
   logic stopped = 1'b0;
   int words_after_stop = 0;
   int reset_edges = 0;
+  longint link_hits [0:7] = '{default: 0};
+  logic watched_taken [0:65535] = '{default: 1'b0};
+  int watched_seen = 0;
 
   function automatic int event_length(input int base);
     return 1 + int'(event_mem[base][15:0]);
@@ -349,6 +458,7 @@ module bield_tb;
     event_last_window = window;
     event_received++;
     hits_received++;
+    link_hits[link]++;
     if (event_wild)
       return;
     found = -1;
@@ -365,6 +475,12 @@ module bield_tb;
     if (seen[found])
       fail($sformatf("hit sent twice: link %0d ts %0d pixel 0x%04h (stamp %0d)", link, ts, hit[27:12], event_stamp));
     seen[found] = 1'b1;
+
+    // hits near a LINK_MASK write, counted once however many events carry them
+    if (entry[58] && !watched_taken[{link, entry[55:43]}]) begin
+      watched_taken[{link, entry[55:43]}] = 1'b1;
+      watched_seen++;
+    end
 
     // hits of one link come newest first within a window
     if (link_window[link] == window) begin
@@ -482,7 +598,6 @@ module bield_tb;
   endtask
 
   // ACTIONS
-  int watchdog_us;
   longint measure_cycle [0:1];
   longint measure_hits [0:1];
   logic [15:0] bank_value [0:1][0:7];
@@ -546,6 +661,42 @@ module bield_tb;
     end
   endtask
 
+  longint rate_cycle [0:3];
+  longint rate_hits [0:3][0:7];
+
+  task automatic link_rate(input int phase, input logic [7:0] masked);
+    longint reference;
+    longint delivered;
+    longint expected;
+    rate_cycle[phase] = core_cycle;
+    for (int link = 0; link < 8; link++)
+      rate_hits[phase][link] = link_hits[link];
+    if (phase == 3) begin
+      for (int link = 0; link < 8; link++) begin
+        reference = rate_hits[1][link] - rate_hits[0][link];
+        delivered = rate_hits[3][link] - rate_hits[2][link];
+        expected = reference * (rate_cycle[3] - rate_cycle[2]) / (rate_cycle[1] - rate_cycle[0]);
+        $display("link %0d: %0d hits unmasked, %0d with mask 0x%02h", link, reference, delivered, masked);
+        if (masked[link] && delivered != 0)
+          fail($sformatf("masked link %0d delivered %0d hits", link, delivered));
+        if (!masked[link] && (delivered < expected - RATE_SLACK || delivered > expected + RATE_SLACK))
+          fail($sformatf("link %0d delivered %0d hits with mask 0x%02h, %0d without", link, delivered, masked, expected));
+      end
+    end
+  endtask
+
+  function automatic string counter_name(input logic [6:0] addr);
+    case (addr)
+      7'h07: return "HITS_ACCEPTED";
+      7'h08: return "HITS_DROPPED_WINDOW";
+      7'h09: return "HITS_DROPPED_LINK";
+      7'h0A: return "FRAME_ERRORS";
+      7'h0B: return "TRIGGERS_ACCEPTED";
+      7'h0C: return "TRIGGERS_DROPPED";
+      default: return $sformatf("register 0x%02h", addr);
+    endcase
+  endfunction
+
   task automatic pin_action(input logic [95:0] action);
     logic [7:0] op;
     int data;
@@ -588,6 +739,8 @@ module bield_tb;
   task automatic spi_action(input logic [95:0] action);
     logic [7:0] op;
     logic [6:0] addr;
+    logic whole;
+    string note;
     logic [15:0] data;
     logic [15:0] arg2;
     logic [15:0] arg3;
@@ -625,6 +778,34 @@ module bield_tb;
       OP_SPI_SHORT: spi_frame(1'b1, addr, data, int'(arg2));
       OP_TEST_WRITE: test_mode_write(addr, data);
       OP_FAULT: set_fault(int'(data));
+      OP_ACCEPTED_SEEN: begin
+        spi_read(7'h07, value);
+        if (int'(value) != int'(data) + watched_seen)
+          fail($sformatf("HITS_ACCEPTED %0d, expected %0d and %0d hits seen near LINK_MASK writes",
+                         value, data, watched_seen));
+        watched_seen = 0;
+      end
+      OP_LINK_RATE: link_rate(int'(data), arg2[7:0]);
+      OP_COUNTER: begin
+        note = ro_ready ? "" : " with ro_ready low";
+        spi_read(addr, value);
+        if (value < data || value > arg2)
+          fail($sformatf("%s reads %0d%s, expected %0d to %0d", counter_name(addr), value, note, data, arg2));
+      end
+      OP_RESET_FRAME: begin
+        // A write is read back 1 us after its frame, a whole read is compared at once.
+        reset_frame(action[55], addr, data, int'($signed(arg3)), whole);
+        if (!action[55] && whole && spi_value != arg2)
+          fail($sformatf("register 0x%02h reads 0x%04h in a read frame that starts after rst_n rises, expected 0x%04h",
+                         addr, spi_value, arg2));
+        if (action[55]) begin
+          #1000;
+          spi_read(addr, value);
+          if (value != arg2)
+            fail($sformatf("register 0x%02h reads 0x%04h after a write frame of 0x%04h with rst_n low from %0d ns, expected 0x%04h",
+                           addr, value, data, $signed(arg3), arg2));
+        end
+      end
       OP_MEASURE: measure(int'(data));
       OP_DRAIN: drain(int'(data), int'(arg3));
       OP_LOSS_FIGURES: begin
@@ -637,9 +818,11 @@ module bield_tb;
         $display("FIGURE hits_delivered %0d", hits_received);
       end
       OP_TRIGGER_COUNT: begin
+        // missing triggers include those that the model drops in every set and leaves out
         spi_read(7'h0C, value);
-        if (int'(value) != triggers_skipped)
-          fail($sformatf("TRIGGERS_DROPPED %0d, %0d triggers missing in the stream", value, triggers_skipped));
+        if (int'(value) != trigger_index - events_done - events_cut)
+          fail($sformatf("TRIGGERS_DROPPED %0d, %0d triggers missing in the stream", value,
+                         trigger_index - events_done - events_cut));
         spi_read(7'h0B, value);
         if (int'(value) != events_done + events_cut)
           fail($sformatf("TRIGGERS_ACCEPTED %0d, %0d events in the stream", value, events_done + events_cut));
@@ -663,16 +846,19 @@ module bield_tb;
         #(real'(data));
         rst_n = 1'b1;
         spi_read(7'h00, value);
-        if (value != 16'hB1E1)
+        if (value != ID_VALUE)
           fail($sformatf("ID reads 0x%04h in the first frame after rst_n", value));
       end
       OP_FINISH: begin
         if (in_event && !event_cuttable)
           fail("run ended inside an event");
-        $display("events %0d, cut %0d, triggers skipped %0d, hits %0d",
-                 events_done, events_cut, triggers_skipped, hits_received);
-        $display("BENCH PASS");
-        $finish;
+        if (case_names.size() > 1)
+          $display("case %s: events %0d, cut %0d, triggers skipped %0d, hits %0d", case_names[case_number],
+                   events_done, events_cut, triggers_skipped, hits_received);
+        else
+          $display("events %0d, cut %0d, triggers skipped %0d, hits %0d",
+                   events_done, events_cut, triggers_skipped, hits_received);
+        case_finished = 1'b1;
       end
       default: ;
     endcase
@@ -682,42 +868,95 @@ module bield_tb;
     return op == OP_TS_RESET || op == OP_RST || op == OP_RST_LINK_STOP || op == OP_RO_READY;
   endfunction
 
+  // NEXT CASE
+  // The chip is held in reset while the bench restarts its edge count, files and
+  // checks. The main loop then releases it at edge 10, as at the start of a run.
+  logic case_finished = 1'b0;
+  logic pins_idle = 1'b0;
+
+  task automatic next_case();
+    rst_n = 1'b0;
+    if (!pins_idle)
+      fail("pin actions left at the end of the case");
+    ro_ready = 1'b1;
+    ts_reset = 1'b0;
+    test_mode = 1'b0;
+    link_run = 1'b1;
+    link_restart = 1'b1;
+    @(posedge link_clk);
+    #1;
+    link_restart = 1'b0;
+    load_case(case_number + 1);
+    case_number++;
+    hit_index = 0;
+    trigger_index = 0;
+    for (int link = 0; link < 8; link++) begin
+      link_left[link] = 0;
+      link_hits[link] = 0;
+    end
+    in_event = 1'b0;
+    have_first = 1'b0;
+    event_pointer = 0;
+    number_offset = 0;
+    number_group = -1;
+    events_done = 0;
+    events_cut = 0;
+    triggers_skipped = 0;
+    hits_received = 0;
+    last_word_cycle = core_cycle;
+    stopped = 1'b0;
+    watched_taken = '{default: 1'b0};
+    watched_seen = 0;
+    case_finished = 1'b0;
+  endtask
+
   // The three processes stand apart, without fork and join, because the
   // sign-off build compiles a long process on its own and loses a fork's state.
   initial begin
-    int last;
     #1;
-    last = 0;
-    for (int a = 0; a < ACTION_ENTRIES && action_mem[a][95:72] != END_EDGE; a++)
-      last = int'(action_mem[a][95:72]);
-    watchdog_us = last / 50 + 600;
     #(real'(watchdog_us) * 1000.0);
     fail("watchdog");
   end
 
   initial begin
+    int number;
     #1;
-    for (int a = 0; a < ACTION_ENTRIES && action_mem[a][95:72] != END_EDGE; a++) begin
-      if (is_pin_op(action_mem[a][71:64])) begin
-        wait_edge(int'(action_mem[a][95:72]));
-        pin_action(action_mem[a]);
+    forever begin
+      number = case_number;
+      pins_idle = 1'b0;
+      for (int a = 0; a < ACTION_ENTRIES && action_mem[a][95:72] != END_EDGE; a++) begin
+        if (is_pin_op(action_mem[a][71:64])) begin
+          wait_edge(int'(action_mem[a][95:72]));
+          pin_action(action_mem[a]);
+        end
       end
+      pins_idle = 1'b1;
+      wait (case_number != number);
     end
   end
 
   initial begin
     #1;
-    wait_edge(10);
-    rst_n = 1'b1;
-    mon_on = 1'b1;
-    for (int a = 0; a < ACTION_ENTRIES && action_mem[a][95:72] != END_EDGE; a++) begin
-      if (!is_pin_op(action_mem[a][71:64])) begin
-        wait_edge(int'(action_mem[a][95:72]));
-        spi_action(action_mem[a]);
+    forever begin
+      wait_edge(10);
+      rst_n = 1'b1;
+      mon_on = 1'b1;
+      for (int a = 0; a < ACTION_ENTRIES && action_mem[a][95:72] != END_EDGE && !case_finished; a++) begin
+        if (!is_pin_op(action_mem[a][71:64])) begin
+          wait_edge(int'(action_mem[a][95:72]));
+          spi_action(action_mem[a]);
+        end
       end
+      if (!case_finished) begin
+        #1;
+        fail("actions ended without a finish");
+      end
+      if (case_number == case_names.size() - 1) begin
+        $display("BENCH PASS");
+        $finish;
+      end
+      next_case();
     end
-    #1;
-    fail("actions ended without a finish");
   end
 
 endmodule
