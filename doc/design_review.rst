@@ -370,7 +370,75 @@ read at the fast corner.
        SHA-256 is release 1.0's, and so does its frozen table; packages
        carry their database and DEF. Release 1.1.1 is the same change on
        release 1.0's own database (ECO 1, Start database).
-     - ``make rebuild-compare`` in ``make signoff`` (every stage against run
-       22's digests), the digest check before the ECO stage with its fault
+     - at commit 574903e, ``make rebuild-compare`` in ``make signoff`` (every
+       stage against run 22's digests), the digest check before the ECO stage with its fault
        case (``make eco1-base-fault``: one cell flipped, refused), the
        frozen table of the revised level against the checked copy
+
+Release 1.2
+-----------
+
+Release 1.1.1 showed three defects at its pins and one timing exception that
+covered more than its reason. They are mended in the RTL and the constraints,
+which are laid out anew as release 1.2, so the ECO's spare-cell build of
+``LINK_MASK`` is gone and its eight flops are ordinary scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - With ``ro_ready`` low and a trigger every microsecond on a quiet
+       detector, the readout kept taking triggers and writing a header and a
+       trailer for each. After 257 events the FIFO's write pointer passed
+       its read pointer, and events left with numbers and stamps of no
+       trigger, while no trigger was counted as dropped.
+     - blocker
+     - An event starts, like a cell read, only while the FIFO has room
+       (``space_ok``). At most the header or trailer and two cells' words
+       follow one check, so the FIFO never overflows, the queue fills and
+       later triggers are dropped and counted.
+     - run ``backpressure,readout_room``; ``make bench-depth`` at
+       ``LINK_FIFO_DEPTH`` 8
+   * - F2
+     - ``LATENCY`` lowered from 1023 to 500 at full link rate with
+       back-to-back triggers: the cursor catches up 65 windows at one every
+       second cycle, lookups went ahead of hits, and the writer fell behind
+       the links for about 150 core cycles. ``HITS_DROPPED_LINK`` rose by 14
+       to 16 for each such write at ``LINK_FIFO_DEPTH`` 2.
+     - blocker
+     - The table pipeline's priority is retirement, hit, lookup. Retirement
+       takes at most every second cycle, and the links need 0.4 a cycle.
+     - run ``late_restart,latency_catchup``; at ``LINK_FIFO_DEPTH`` 8 the
+       run drops nothing on either RTL, so only depth 2 shows the defect
+   * - F3
+     - An SPI write frame with ``rst_n`` low between its 6th and 8th rising
+       edges still wrote its register when the master completed it. Its
+       32nd edge could also meet the release of the core's chip reset, so
+       the held request could settle bit by bit, and a ``LINK_MASK`` write
+       could become a write to ``CTRL``.
+     - blocker
+     - A frame loads a request only if its first rising edge came after
+       ``rst_n`` rose (``frame_ok``, cleared by ``rst_n`` itself so that a
+       frame may start at once). The request flops then take no loading
+       edge near the reset's release, as the crossing entry states. The
+       ``spi_miso`` shift flops are cleared by ``rst_n`` too, so a cut read
+       sends nothing more.
+     - run ``resets_chip,spi_reset``; ``make bench-depth``
+   * - F4
+     - The disable of the ``CLK`` to ``SCD`` arcs in func, mbist and capture
+       was set on every ``sg13g2_sdfrbp`` cell, which left the ECO's
+       ``LINK_MASK`` flops (data on ``SCD``, enable on ``SCE``) untimed in
+       func and mbist, and went into the hand-off SDC.
+     - major
+     - The disable is set only on scan flops whose ``SCE`` is traced from
+       ``scan_en``. In release 1.2 every ``LINK_MASK`` flop takes its data on
+       ``D``.
+     - sign-off timing; ``make endpoint-slack`` gives the slack of the
+       ``LINK_MASK`` and SPI request flops in every mode
+

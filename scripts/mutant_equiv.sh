@@ -7,7 +7,7 @@ usage() {
   exit 2
 }
 
-cases=(mutant16 mutant27 mutant28)
+cases=(mutant17 mutant27 mutant28)
 work=${BIELD_BUILD:-build/bield}/mutant_equiv
 limit=2400
 while [ $# -gt 0 ]; do
@@ -43,7 +43,7 @@ work=$(cd "$work" && pwd)
 # catch a pattern that no longer matches, whose copy would equal the original and
 # prove at once.
 declare -A edited=(
-  [mutant16]=4 [mutant27]=4 [fault_stuck_at_1]=4
+  [mutant17]=4 [mutant27]=4 [fault_stuck_at_1]=4
   [mutant28]=8 [fault_check_pending]=4
 )
 declare -A module
