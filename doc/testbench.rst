@@ -584,8 +584,9 @@ sides therefore start from the same state apart from the mutated register,
 which starts free. The proof covers the 30 sequencer outputs and the 64 read
 data bits with clock, reset, ``test_mode`` and ``scan_en`` free after the
 first step, and the bank's fail flag for as long as ``test_mode`` has stayed
-low. It took 18 and 22 minutes in two runs, so the script allows 40 minutes
-per proof.
+low. It took between 18 and 33 minutes on an otherwise idle or a busy
+machine, and ran out of 40 minutes once beside a layout run, so the script
+allows 60 minutes per proof.
 With the fail flag compared in test mode as well, the same miter gives a
 counterexample at step 2, in which the mutant's register starts at 2'b10, no
 clock edge arrives during reset and the flag is set at the first edge. This is

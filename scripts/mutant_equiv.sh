@@ -9,7 +9,7 @@ usage() {
 
 cases=(mutant17 mutant27 mutant28)
 work=${BIELD_BUILD:-build/bield}/mutant_equiv
-limit=2400
+limit=3600
 while [ $# -gt 0 ]; do
   case $1 in
     --fault) cases=(fault_stuck_at_1 fault_check_pending); shift ;;
