@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/extraction.tcl
 set ::clock_tree_built 1
-load_stage eco_final
+load_stage pin_repairs
 set_propagated_clock [all_clocks]
 set_repair_exceptions
 

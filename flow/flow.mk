@@ -117,7 +117,13 @@ $(BUILD)/eco_final.odb: FORCE $(BUILD)/eco_capture.odb $(SDC_FILES) flow/setup.t
 	ECO_INPUT=eco_capture ECO_OUTPUT=eco_final ECO_ROUNDS=1 ECO_SETUP_MARGIN=0.2 STAGE_SETTINGS="ECO_ROUNDS=1 ECO_SETUP_MARGIN=0.2" \
 	  flow/stage.sh $@ "$(filter-out FORCE,$^)" $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco_final.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/final.odb: FORCE $(BUILD)/eco_final.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl
+# Last repairs at single pins on the routed database: a buffer at each macro
+# output over its capacitance limit, which repair_design leaves alone, and
+# among the clock pins of a leaf whose edge is slow.
+$(BUILD)/pin_repairs.odb: FORCE $(BUILD)/eco_final.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/pin_repairs.tcl
+	$(call run_stage,pin_repairs)
+
+$(BUILD)/final.odb: FORCE $(BUILD)/pin_repairs.odb $(SDC_FILES) flow/setup.tcl flow/common.tcl flow/extraction.tcl flow/finish.tcl
 	$(call run_stage,finish)
 
 $(BUILD)/final.gds: FORCE $(BUILD)/final.odb flow/gds/merge.sh flow/gds/merge.py flow/gds/fill.py

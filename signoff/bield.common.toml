@@ -129,7 +129,7 @@ reason = "the core chip reset releases the SPI request flops while they take no 
 [[crossing]]
 scheme = "static"
 from = ["rst_n"]
-to = ["core.spi_slave.frame_ok*", "core.spi_slave.out_shift*", "core.spi_slave.miso_q*"]
+to = ["core.spi_slave.frame_ok*", "core.spi_slave.out_shift*", "core.spi_slave.miso*"]
 modes = ["func", "mbist"]
 reason = "rst_n clears frame_ok directly, because a frame may start as soon as rst_n rises. A release near a rising spi_sclk edge can change frame_ok only at a frame's first edge, where either value gives the whole frame or none of it, and it settles 700 ns before the 8th edge reads it. rst_n also clears the spi_miso shift flops, which take 0 for the rest of a frame that the reset cuts, so their release changes nothing"
 [[crossing]]
