@@ -4,15 +4,14 @@ Bield-EVB hand-off
 Bield-EVB leaves the project as one flat chip in IHP SG13G2, with its pad
 ring, bond pads, seal ring and fill in a single GDS. ``make release`` packs
 the signed-off database of a run, its views and its sign-off report into
-``build/release/`` for the assembly, test and board teams. Release 1.0 is
-the package of run 22, which sign-off passed with and without the release
-bars (see the release notes); from release 1.1.1 on it also carries its
-final database and DEF. Release 1.1.1 is the package of run 26's ECO
-database, ECO 1 built on release 1.0's own database, which ``make
-release-eco1`` packs into ``build/release-eco1/`` with the same files; what
-differs for each team is under Release 1.1.1 below. Release 1.1 (run 25)
-is withdrawn: it was built on a rebuild of release 1.0 whose base layers
-differ from release 1.0's.
+``build/release/`` for the assembly, test and board teams. Release 1.2 is the
+package of run 27, the repaired RTL laid out anew, and replaces release
+1.1.1; what differs for each team is under Release 1.2 below. Release 1.0 is
+the package of run 22, and release 1.1.1 the package of run 26's ECO on
+release 1.0's own database (``make release-eco1`` at commit 574903e). From
+release 1.1.1 on a package also carries its final database and DEF. Release
+1.1 (run 25) is withdrawn: it was built on a rebuild of release 1.0 whose
+base layers differ from release 1.0's.
 
 Package
 -------
@@ -112,60 +111,52 @@ Starting a change
 A change to a release starts from that release's own database, never from
 a rebuild of it: its masks are the ones a fab holds. The database is
 ``bield_top.odb`` in the release's package, and its SHA-256 is in the
-package's ``SHA256SUMS`` and in the release notes. For a change to release
-1.0 the project checks this itself: ``eco/release-1.0.sha256`` records
-release 1.0's digests, and ``make eco1`` (or any later ECO built the same
-way) copies ``RELEASE10_DB`` to its start only when the digest matches, so
-either a rebuild that gives release 1.0's database byte for byte (``make
-final``; ``make rebuild-compare`` shows that it does) or the package's
-``bield_top.odb`` serves:
+package's ``SHA256SUMS`` and in the release notes. A change to release 1.2
+starts from release 1.2's ``bield_top.odb``. For release 1.0 the project
+checked this itself at commit 574903e, where ``eco/release-1.0.sha256``
+records release 1.0's digests and the ECO copies its start only when the
+digest matches:
 
     make eco1 RELEASE10_DB=PACKAGE/bield_top.odb RELEASE10_CHAINS=PACKAGE/scan_chains.txt
 
-A change to release 1.1.1 starts from release 1.1.1's ``bield_top.odb``,
-whose digest is in its release notes. Release 1.1's package has no
-database and must not be used as a start.
+Release 1.1's package has no database and must not be used as a start.
 
 Run 21's files, whose verdict was FAIL, were packed as a trial with
 ``RELEASE_VERDICTS="PASS OPEN FAIL"``. Release 1.0 was packed from run 22
 with the defaults, and its sizes and checksums are in the release notes.
 
-Release 1.1.1
--------------
+Release 1.2
+-----------
 
-Release 1.1.1 is release 1.0 with ECO 1 made on the metal layers from spare
-cells, on release 1.0's own database. ``make release-eco1`` packs it as
-``make release`` packs release 1.0, from ``build/eco1`` and the ECO level's
-sign-off report (``build/signoff/bield-eco1/report.json``), with the same
-checks and the same file names, and with its own database and DEF. For each
+Release 1.2 is the RTL of release 1.1.1 with three defects mended and one
+timing exception narrowed (design review, Release 1.2), laid out anew from
+synthesis in run 27 on the same floorplan: the same die, pad ring, pad
+order, macro places and keep-out. ``make release`` packs it. For each
 receiver:
 
-- Assembly and board: the die, the pads, the bond pads, the pad list, the
-  supplies and the keep-out are release 1.0's; ``pad_list.csv`` and
-  ``bield_top.lef`` are the same files, byte for byte. The GDS differs from
-  release 1.0's on the metal and via layers only, and its base layers are
-  release 1.0's masks (sign-off's frozen table against run 22's database).
-- Firmware: ``ID`` reads 0xB1E2 (release 1.0: 0xB1E1), and
-  ``LINK_MASK`` at 0x19 masks links, one bit a link, reset to 0 by
-  ``rst_n``. The interface note states what a masked link's hits do. Every
-  other register, counter and the readout format are unchanged.
-- Test: ``scan_chains.txt`` is release 1.0's file: the same 20 chains of
-  6,034 flops. The eight ``LINK_MASK`` flops are spare flops whose scan mux
-  is the register's write enable, so they are on no chain. MBIST and its
-  pads are unchanged.
-- Timing: the Liberty views, SPEF and SDC are written from the ECO
-  database. Against release 1.0's views (run 22's, which run 26's rebuild
-  gave byte for byte) the arcs moved by up to 0.050 ns at the slow corner,
-  0.032 ns at typical and 0.020 ns at fast, most on ``link_data[3]`` and
-  ``rst_n`` against ``link_clk``, whose clock-tree path runs beside the
-  rerouted nets (``scripts/compare_views.py``). Use release 1.1.1's views
-  with release 1.1.1.
-- The next change: release 1.1.1's ``bield_top.odb`` is its start (see
+- Assembly and board: the die, the pads, the bond pads, the supplies and the
+  keep-out are those of release 1.0 and 1.1.1 (see Pad list for the
+  comparison of ``pad_list.csv``). Every layer of the GDS is new, so
+  release 1.2 needs a full mask set.
+- Firmware: the register map is release 1.1.1's, and ``ID`` still reads
+  0xB1E2. Three behaviours change, as the interface note states: the
+  readout takes a trigger from its queue only while its FIFO has room, so
+  with ``ro_ready`` held low the queue fills and later triggers are dropped
+  and counted in ``TRIGGERS_DROPPED``; a waiting hit goes ahead of a readout
+  lookup, so lowering ``LATENCY`` at full link rate drops no hit; and an SPI
+  frame whose first rising edge comes before ``rst_n`` rises does nothing.
+- Test: ``scan_chains.txt`` is new. Every flop of the design is on the 20
+  chains, the eight ``LINK_MASK`` flops and the SPI frame flag among them;
+  only the spare flops stay off. MBIST and its pads are unchanged.
+- Timing: the Liberty views, SPEF and SDC are written from run 27's
+  database. The hand-off SDC disables the ``CLK`` to ``SCD`` arcs only on
+  scan flops whose ``SCE`` is on the ``scan_en`` tree.
+- The next change: release 1.2's ``bield_top.odb`` is its start (see
   Starting a change).
 
-Release 1.1 (run 25) is withdrawn: it made the same change on a rebuild of
-release 1.0 whose base layers differ from release 1.0's. Its package holds
-no database and must not be used.
+Release 1.1.1 (ECO 1 on release 1.0) is superseded by release 1.2, and
+release 1.1 (run 25) is withdrawn. Neither package is to be used for new
+work.
 
 Pad list
 --------
