@@ -905,7 +905,8 @@ module bield_tb;
     hits_received = 0;
     last_word_cycle = core_cycle;
     stopped = 1'b0;
-    watched_taken = '{default: 1'b0};
+    for (int index = 0; index < 65536; index++)
+      watched_taken[index] = 1'b0;
     watched_seen = 0;
     case_finished = 1'b0;
   endtask
