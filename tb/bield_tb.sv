@@ -130,7 +130,7 @@ module bield_tb;
     void'($value$plusargs("test=%s", list));
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list.getc(i) == 8'h2C) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
         case_names.push_back(list.substr(start, i - 1));
         start = i + 1;
       end
@@ -378,6 +378,7 @@ module bield_tb;
   longint link_hits [0:7] = '{default: 0};
   logic watched_taken [0:65535] = '{default: 1'b0};
   int watched_seen = 0;
+  logic case_finished = 1'b0;
 
   function automatic int event_length(input int base);
     return 1 + int'(event_mem[base][15:0]);
@@ -871,7 +872,6 @@ module bield_tb;
   // NEXT CASE
   // The chip is held in reset while the bench restarts its edge count, files and
   // checks. The main loop then releases it at edge 10, as at the start of a run.
-  logic case_finished = 1'b0;
   logic pins_idle = 1'b0;
 
   task automatic next_case();
