@@ -1,8 +1,93 @@
 Bield-EVB releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is the RTL of release 1.1.1 with three defects mended and the
+scan-data timing exception narrowed (design review, Release 1.2, F1 to F4),
+laid out anew from synthesis on the frozen floorplan. ``LINK_MASK`` at 0x19
+and ``ID`` 0xB1E2 are in the RTL, so its eight flops are ordinary scan flops
+on the chains. It replaces release 1.1.1.
+
+Run
+~~~
+
+- ``make final THREADS=8`` in a clean clone of fc19627 with an empty build
+  folder (100 minutes to the merged GDS), then ``make signoff THREADS=8`` on
+  491a9bb with every stage kept; its sign-off failed on a crossing entry, one
+  macro output's capacitance and two clock pins' slew.
+- ``make signoff THREADS=8`` on 733d560 in a copy of that build folder: every
+  stage up to the last ECO round kept, the new pin repairs, the finish stage
+  and the GDS run, then the own checks and the sign-off with ``--record``.
+  ``make annotated-bench`` ran again on 184e333 after the bench was made to
+  build in Icarus.
+- ``make release`` and ``signoff run signoff/bield.toml --release`` in the
+  same clone (see Verdicts).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` on 733d560
+     - SIGNOFF PASS, 28 passed; not applicable: lock, frozen, rebuilt,
+       levels, faults, record (the run wrote 27 figures to
+       ``runs/signoff.csv``)
+   * - ``signoff run signoff/bield.toml --release`` on 184e333
+     - started, not finished: its DRC was still running when the work
+       landed, so there is no verdict with the release bars
+   * - ``signoff run signoff/bield.toml --only lock``, in the project checkout
+     - lock 2 of 2 items passed
+
+Figures
+~~~~~~~
+
+From the sign-off report of ``make signoff`` on 733d560: setup +0.085 ns
+(func and mbist, slow), hold +0.031 ns (shift, fast), clock-pin slew 89 ps
+at typical, port skew 0.51 ns (func) and 0.68 ns (test modes), IR drop
+0.51 % at 86.4 mW (MBIST load 0.46 % at 59.2 mW), DRC 0 markers, LVS 26 of
+26, antenna 0, 31,472 logic cells, die 9,678,321 um2. The run record
+(``runs/27-release-1.2.rst``) has the rest.
+
+Package
+~~~~~~~
+
+``build/release/`` of run 27, 556 MB. ``SHA256SUMS``:
+
+.. code-block:: text
+
+   b54502b2e39b4e17e5c561938614df3447a7b2c8dc02e6c50225a6ca9eb29706  bield_top.def
+   8550bdf4eb7e3ea8864ff39ba56b9a10e393b23d10587ea5d8e515d8a3eec89e  bield_top.gds
+   ee832f3aada8968ee4b8f4e6026adb6472234bf1f5c69a4d8dc7e0b07bb43e50  bield_top.lef
+   339a5bd9b622da4ca3a8c912bbae760404b926c3846435585fa791217505fc3e  bield_top.odb
+   0615e3b7958dab93e7022c571fdf0a01cee0b9fc080f767971ca560c63b28ebb  bield_top.v
+   905f220c3d9e7ec08360f9cc699df75cd31041d36d07147cc7c292741ab7e7e2  bield_top_capture.sdc
+   c126675934e1a1c184c916eeaf75a6b66203cd4c10843850537bc54927626b36  bield_top_fast.lib
+   9b975d7dda32e842302026ff64ee692533deb07fa5c13c821dbb15b6a2e21d86  bield_top_fast.spef
+   b5f2b7b5a686f6ecf434a1cb796e8541d96527f5ceb5fd6518fc17906d7db4b6  bield_top_func.sdc
+   6f38315c9c56c593a80f049dab8d7b7a3d689a68c497d2d65412140b0c76e544  bield_top_mbist.sdc
+   b5a9d9ebfbbe79ce0a385ebbd3109cb6eb8025b861a757d3f6fdb67b4837f150  bield_top_physical.v
+   43a02f31f8919e920ce3c7e38ac6c43e9ec2b1fcc2ad82c181411ac63c67c015  bield_top_shift.sdc
+   a49cd58f97835ffcc267e1b7baa654f522c030b0f9a89eaf37e4a718d1cd17d1  bield_top_slow.lib
+   85355d931ba0045c8849eb4ac07feaa227b35dd490de38c57791854f0fb3b5d4  bield_top_slow.spef
+   e89b983e49c31c861826bcfff1b1852ad2ae2e775b72b2e9ded766c3528a3efa  bield_top_typ.lib
+   c4f7113a8b6c29bd2ec01b2c1dc327e4b3b176c246d986b7c60dbb4c40ae99ee  bield_top_typ.spef
+   ef6e653ce5b1eb9d68300288e5e6acd809d15c818953a1cbe693e6d21631be15  pad_list.csv
+   06a11e0061cf4dc6f068aa07e780ea38070d1fe054a69369f41964232098fbf0  scan_chains.txt
+   f0bf5824102ae0b2ba16a5915c79ef44c8fd4d26e4c01ef996b33b2be825f12a  signoff_report.json
+
+The final database's SHA-256 is ``339a5bd9...``, the start of the next
+change (hand-off note, Starting a change).
+
 Release 1.1.1
 -------------
+
+Release 1.1.1 is superseded by release 1.2 (three defects at its pins, design
+review, Release 1.2).
 
 Release 1.1.1 is release 1.0 with ECO 1 on the metal layers: the register
 ``LINK_MASK`` at 0x19 and ``ID`` reading 0xB1E2 (the interface note gives

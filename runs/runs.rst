@@ -239,6 +239,17 @@ Records of the runs follow the table, newest last.
      - 0
      - 915,773 (unchanged)
      - release 1.0 rebuilt byte for byte (the clock tree set to run 22's mirroring; 23 of 23 files equal), ECO 1 on release 1.0's own database gave run 24's database byte for byte; SIGNOFF PASS at both levels, release 1.1.1
+   * - 27
+     - fc19627, 733d560
+     - make final from empty, make signoff, pin repairs, make signoff; release 1.2
+     - 40,403 synthesized; 31,472 logic
+     - +0.085
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 905,260
+     - the repaired RTL with ``LINK_MASK`` laid out anew; first sign-off failed on a crossing entry, ``A_DOUT[22]`` capacitance and two clock pins' slew, mended by the pin-repair stage; SIGNOFF PASS (28 checks); ``--release`` not finished
 
 Records
 -------
@@ -263,3 +274,4 @@ Records
 - `Run 24 <24-eco1.rst>`_: ECO 1 again, timing on spares
 - `Run 25 <25-release-1.1.rst>`_: make signoff from an empty build folder, release 1.1 (withdrawn)
 - `Run 26 <26-release-1.1.1.rst>`_: release 1.1.1, ECO 1 on release 1.0's own database
+- `Run 27 <27-release-1.2.rst>`_: the repaired RTL laid out anew, release 1.2

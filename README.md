@@ -4,156 +4,120 @@
 
 | Release | Chip | Made by | Verdicts |
 |---|---|---|---|
-| 1.1.1 | release 1.0's own database with ECO 1 on the metal layers: register `LINK_MASK` at 0x19, `ID` reads 0xB1E2 | run 26: `make signoff THREADS=8` from an empty build folder (release commit 0e234c0), then `make release-eco1` and `signoff run signoff/bield_eco1.toml --release` | `make signoff`: **SIGNOFF PASS** at both levels (release 1.0 rebuilt byte for byte: 28 checks; ECO 1 on it: 29 checks); `--release`: **SIGNOFF PASS**, 30 checks (record 29 of 29) |
+| 1.2 | the event builder of release 1.1.1 with three defects mended and the scan-data exception narrowed, laid out anew on the same floorplan | run 27: `make final` on fc19627, `make signoff` on 733d560 after the last pin repairs, `make release` | `make signoff`: **SIGNOFF PASS**, 28 checks; `--release`: not run to its end (see below) |
+| 1.1.1 | superseded by 1.2: release 1.0's database with ECO 1 on the metal layers (`LINK_MASK` at 0x19, `ID` 0xB1E2) | run 26 (commit 0e234c0) | **SIGNOFF PASS** at both levels; three defects at its pins (design review, Release 1.2) |
 | 1.1 | withdrawn: built on run 25's rebuild of release 1.0, whose base layers differ from release 1.0's | run 25 | not to be used |
-| 1.0 | the event builder, flat with its 90-pad ring | run 22: `make signoff` on 12a645e, `make release`, `signoff run signoff/bield.toml --release` | **SIGNOFF PASS**, 28 checks; `--release`: **SIGNOFF PASS**, 29 checks |
+| 1.0 | the event builder, flat with its 90-pad ring | run 22: `make signoff` on 12a645e | **SIGNOFF PASS**, 28 checks; `--release`: **SIGNOFF PASS**, 29 checks |
 
-The figures below come from run 26 for release 1.1.1
-(`runs/26-release-1.1.1.rst`) and from run 22 for release 1.0
-(`runs/22-make-signoff.rst`). `signoff/pending` holds no row. The release
-notes (`doc/release.rst`) give each package's checksums, the hand-off note
-(`doc/handoff.rst`) its contents and the database that a next change
-starts from.
+The figures below come from run 27 (`runs/27-release-1.2.rst`), made on
+the commits named above; this README's figures are those of that run.
+`signoff/pending` holds no row. The sign-off with the release bars
+(`signoff run signoff/bield.toml --release`) was started on release 1.2 but
+had not finished its DRC when this work landed, so release 1.2 has no
+`--release` verdict yet. The release notes (`doc/release.rst`) give
+each package's checksums, and the hand-off note (`doc/handoff.rst`) its
+contents and the database that a next change starts from.
 
-## Release 1.1.1 (ECO 1 on release 1.0)
+## Release 1.2
 
-Release 1.1.1 adds the register `LINK_MASK` at 0x19 (one bit a link; a
-masked link's hits are taken and discarded uncounted) and reads `ID` as
-0xB1E2; the rest of the register map, the counters and the readout format
-are release 1.0's (`doc/interface.rst`). It is a metal-only ECO on release
-1.0's own signed-off database (run 22, SHA-256 `10b02f5c...`), built from
-the spare cells placed with the release: no cell is added, moved, resized
-or removed, and every base layer of release 1.0 stays (`doc/eco1.rst`).
-Its RTL and testbench are patches in `eco/`, applied by make to copies
-under `build/eco1`. It replaces release 1.1, which made the same change on
-a rebuild of release 1.0 whose base layers were not release 1.0's.
+Release 1.2 mends three defects that release 1.1.1 showed at its pins and
+one timing exception that covered more than its reason (design review,
+Release 1.2, F1 to F4). Each test below fails on release 1.1.1's RTL and
+passes on the repair.
 
-Release 1.0's database is kept as an exact rebuild: the clock tree stage
-sets every standard cell to release 1.0's mirroring
-(`flow/cts_mirrored.txt`), so that `make final` gives run 22's files byte
-for byte, and make starts the ECO only from a database whose SHA-256 is
-release 1.0's (`eco/release-1.0.sha256`); a copy with one cell flipped is
-refused. From this release on, a package carries its final database and
-DEF.
-
-Run 26 made both levels in `make signoff THREADS=8` from an empty build
-folder. Its first pass, on ff63a25, rebuilt release 1.0's final database
-and DEF byte for byte and was stopped once its new stage comparison had
-failed on the SPEF's date line and the GDS's time stamps alone; the
-comparison was fixed (0e234c0, no flow input changed) and `make signoff`
-was started again in the same folder, where every flow stage was kept
-(`inputs unchanged, kept`). On that pass: `make rebuild-compare` 23 of 23
-files equal to run 22's; release 1.0 signed off (**SIGNOFF PASS**, 28
-checks); the digest check accepted `build/bield/final.odb` as release
-1.0's and the flipped copy was refused; ECO 1 built on it gave run 24's
-database byte for byte (`dbc93033...`: the same plan, the same 142 spares,
-the same 237 nets) and signed off (**SIGNOFF PASS**, 29 checks). `make
-release-eco1` packed it, and `signoff run signoff/bield_eco1.toml
---release` gave **SIGNOFF PASS**, 30 checks with the release bars (record 29 of 29 figures compared; lock, rebuilt, levels and faults not applicable); `signoff run signoff/bield.toml --release` on the rebuilt release 1.0 beside it gave **SIGNOFF PASS**, 29 checks. The lock of both configurations passes in the checkout.
-
-| Target | Limit | Release 1.0 (run 22) | Release 1.1.1 (run 26) |
+| | Defect in release 1.1.1 | Mend | Test |
 |---|---|---|---|
-| Setup, every mode and corner | not negative | +0.077 ns | +0.071 ns (func and mbist, slow: release 1.0's own path, +0.077 ns before the ECO) |
-| Hold, every mode and corner | not negative | +0.029 ns | +0.016 ns (shift, fast: a `LINK_MASK` flop's data from the SPI request flops) |
-| Slew, capacitance, fanout | within limits | pass | pass |
-| Antenna | no violation | 0 | 0 |
-| DRC, LVS | clean | clean, 26 of 26 | clean (0 markers with the kit's rules), 26 of 26 |
-| Frozen against release 1.0's own database | ports, pins, outline, placement, base layers, clock tree, supply metals | | 11 of 11, against run 22's database (`10b02f5c...`) |
-| Cells added, moved, resized, removed (goals of the level) | 0 | | 0, 0, 0, 0 |
-| Equivalence, RTL, gate simulation, bench | pass | 6 of 6, 6 of 6, 24 of 24, 17 of 17 | 6 of 6, 6 of 6, 24 of 24, 17 of 17 |
-| Coverage, mutants on the revised RTL | 90 %; 85 % and 70 % | 98.7 %, 98.1 %; 26 of 30, 19 of 20 | 98.7 % lines, 98.2 % branches; 26 of 30, 19 of 20 control |
-| Sustained readout, hits lost | 333, 0 | 386, 0 | 386, 0 |
-| Static IR drop | 1.6 % | 0.53 % at 87.7 mW; MBIST 0.49 % | 0.54 % at 87.7 mW; 0.49 % at the MBIST load, 59.9 mW (own) |
-| Spares used and left (own) | every unused spare tied | 0 used, 588 | 142 in 45 groups (45 for the cones, 97 repeaters); 446 left, 53 groups untouched; farthest cell 774 um from an untouched group |
-| Nets rerouted | | | 237 touched by the stage, 265 whose wires differ from release 1.0's |
-| Timed netlist, MBIST and scan (own) | pass at slow and fast | pass; 0 of 46,000 capture bits differ | pass; capture 0 of 46,000 bits differ at each corner |
-| Reset, completeness, readout margins (own) | pass | pass; `ro_data` setup 1.098 ns, hold 1.191 ns (slow) | pass; `LINK_MASK` reads 0 after `rst_n`; 6,034 of 6,132 flops on the chains, the 8 `LINK_MASK` flops off them; `ro_data` setup 1.098 ns, hold 1.191 ns (slow) |
+| F1 | With `ro_ready` low, events without hits kept leaving the readout queue; after 257 events the readout FIFO's write pointer passed its read pointer | the readout starts an event only with room in its FIFO, like a cell read; the queue then fills and later triggers are dropped and counted | run `backpressure,readout_room`; `make bench-depth` at `LINK_FIFO_DEPTH` 8 |
+| F2 | `LATENCY` lowered at full link rate with back-to-back triggers: 14 to 16 hits dropped at the link FIFOs for each write | the table pipeline takes a waiting hit ahead of a readout lookup (retirement stays first) | run `late_restart,latency_catchup` |
+| F3 | An SPI write frame cut by `rst_n` still wrote its register, and its last edge could meet the core's reset release | a frame counts only if its first rising edge came after `rst_n` rose; a cut read frame sends nothing more | run `resets_chip,spi_reset`; `make bench-depth` |
+| F4 | The `CLK` to `SCD` arcs were disabled on every scan flop in func, mbist and capture, leaving the ECO's `LINK_MASK` data untimed | disabled only on scan flops whose `SCE` is traced to `scan_en`; every `LINK_MASK` flop now takes its data on `D` | sign-off timing; `make endpoint-slack` |
 
-The hold margin on the new flops' data in shift is thin (+0.016 ns at
-the fast corner, `spare_9_flop/SCD`) but passes.
+`LINK_MASK` and the revised `ID` are now in the RTL, so release 1.2 is a new
+layout from synthesis on the frozen floorplan (same die, pads, macro places
+and keep-out), not a metal change. The RTL, the constraints and the layout
+were built in run 27: `make final THREADS=8` from an empty build folder in a
+clean clone of fc19627 (about 100 minutes to the merged GDS), then `make
+signoff`. Its sign-off failed on three items: a crossing entry named the
+`spi_miso` flop as `miso_q` where synthesis names it `miso`, the window
+table's `A_DOUT[22]` drove 67.5 fF against the macro's 64 fF (repair_design
+leaves nets that a macro drives alone), and the clock pins of two
+`read_pending` flops saw 187 ps of slew at typical against 150. The entry was
+corrected, and a scripted stage on the routed database after the last ECO
+round (`flow/pin_repairs.tcl`) added one buffer at the macro pin and one
+among the two clock pins; `make signoff` then ran again in a copy of the
+build folder, where every earlier stage was kept by content hash.
 
-![ECO 1 rerouted nets](doc/images/eco1_nets_run26.png)
+| Target | Limit | Release 1.2 (run 27) |
+|---|---|---|
+| Testbench on RTL | every run passes | 12 of 12 runs (17 of 17 items), the three repair cases chained into `resets_chip`, `backpressure` and `late_restart` |
+| Repair cases at `LINK_FIFO_DEPTH` 8 (own, `make bench-depth`) | pass; release 1.1.1's RTL fails | 3 of 3 pass; `readout_room` and `spi_reset` fail on release 1.1.1's RTL |
+| Sustained readout | at least 333 hits per 1000 cycles | 378 |
+| Hits lost at full rate | 0 | 0 |
+| Bank load (accesses per 1000 cycles) | even | 154 to 156 on each bank |
+| Coverage | 90 % lines and branches | 98.7 % lines, 98.2 % branches |
+| Mutants | 85 % and 70 % | 26 of 30 (86.7 %), 19 of 20 control; the three equivalent survivors proved (`make mutant-equiv`) |
+| Gate-level simulation, equivalence, RTL against the final netlist | pass | 24 of 24, 6 of 6 (6,043 registers), 6 of 6 |
+| Crossings | every crossing listed, with its structure | 19 of 19 |
+| Size | about 30,000 instances | 31,472 logic cells (40,403 with buffers) |
+| Die area | 9,660,000 to 9,697,000 um2 | 9,678,321 um2 (3,111 um square) |
+| Utilization | 52 % at RTL freeze | 54.8 % routed standard cells (own check) |
+| Setup, every mode and corner | not negative | +0.085 ns (func and mbist, slow: bank 7 read data to the readout's release slot) |
+| Hold, every mode and corner | not negative | +0.031 ns (shift, fast: a link receiver's data into its FIFO pointer) |
+| Port skew | 0.5 ns core, 0.6 ns link (func), 1.2 ns (test) | 0.18 ns core, 0.51 ns link; 0.68 ns at worst in the test modes |
+| Clock-pin slew | 150 ps at typical | 89 ps |
+| Slew, capacitance, fanout | within limits | pass, 0 pins over |
+| Static IR drop | 1.6 % | 0.51 % at 86.4 mW (workload); MBIST load 59.2 mW, 0.46 % |
+| Decap | at least 3 % of the core | 3.10 % |
+| Spare cells (own) | about 1 %, every cell within 200 um | 564 cells in 94 groups (1.17 %), farthest cell 198 um |
+| Antenna, DRC, LVS | clean | 0 nets; DRC 0 markers (863 rules, density); LVS 26 of 26 |
+| Routing | signals on Metal1 to Metal5, no open or short | pass, 4.79 m of wire |
+| Scan shift through every chain (own, zero delay) | pass | 20 chains of 285 to 308 flops, 6,043 flops, one lockup latch |
+| Scan completeness (own) | every flop on a chain, the rest listed | 6,043 of 6,137; the 94 off are spare flops |
+| Scan and MBIST on the timed netlist (own) | pass at slow and fast | pass; capture 0 of 45,912 compared bits differ at each corner |
+| Memory faults on the final netlist (own) | each reported | pass, 6 of 6 |
+| Stuck-at coverage of the capture cycle (own) | measured | 35.7 % for the 8 capture patterns, 75.9 % for 1,024 random patterns; no ATPG |
+| Four-state reset (own) | no unknown control output | pass |
+| Forwarded-clock margins (own) | positive | setup 1.236 ns, hold 1.226 ns (slow) |
 
-*The 237 nets that ECO 1 rerouted, over the chip, from run 26's database
-(`flow/eco1_image.tcl`, `make eco1-image`); every other wire, the supply
-grid and the fill are left out. The decode, the read muxes and the eight
-`LINK_MASK` flops stand in the spare groups of the SPI corner (south-west);
-the eight mask bits climb the left edge and the spine to the mux tree
-beside `s1_hit` and `lost_valid`, which the arbiter's `hit_link` reaches
-along the north side of bank 3.*
+The own checks ran in `make signoff` on 733d560; the timed-netlist MBIST
+run ran again on 184e333 once the bench built in Icarus (both corners pass).
 
-## Release 1.1 (withdrawn)
+![Routed chip, run 27](doc/images/routed_run27.png)
 
-Release 1.1 (run 25) made the same change on run 25's rebuild of release
-1.0 (`e428718e...`), not on release 1.0's own database: three cells of the
-rebuild's clock tree stood in another orientation and its repair cells
-differed (cell area 915,958 against 915,773 um2), and its frozen table
-compared the ECO with that rebuild. A fab holding release 1.0's base masks
-could not use it. Its record stays in `runs/25-release-1.1.rst` and in the
-release notes; its package must not be used.
+*Routed chip, run 27 (release 1.2): the bank array in two columns around the
+logic spine, the read-data registers in the pin channels between the pairs
+of banks, the window table and the readout FIFO along the north edge, the
+keep-out at the south-east corner. The supply grid is left out.*
 
-## Release 1.0
+The slack of the `LINK_MASK` flops and the SPI request flops in every mode,
+from `make endpoint-slack` (worst of each group, ns):
 
-Release 1.0 is run 22, one `make signoff` from an empty build folder on
-commit 12a645e, judged by the machine's `signoff` command:
+| Mode | `LINK_MASK` `D`, setup / hold | `LINK_MASK` `SCD`, setup / hold | SPI request flops `D`, setup / hold |
+|---|---|---|---|
+| func, slow / fast | +6.360 / +0.715; +8.660 / +0.261 | untimed (scan data, `scan_en` at 0) | +53.945 / +0.331; +55.349 / +0.091 |
+| mbist, slow / fast | +6.360 / +0.715; +8.660 / +0.261 | untimed | +53.945 / +0.331; +55.349 / +0.091 |
+| shift, slow / fast | untimed (`scan_en` at 1) | +37.233 / +0.529; +38.181 / +0.183 | untimed |
+| capture, slow / fast | +34.891 / +0.679; +37.392 / +0.171 | untimed | +26.642 / +0.331; +27.535 / +0.091 |
 
-- `make signoff`: **SIGNOFF PASS**. 28 checks passed, nothing in `signoff/pending`; the own checks and the timed-netlist runs beside it passed (record not applicable, since `--record` wrote the figures).
-- `signoff run signoff/bield.toml --release`: **SIGNOFF PASS**, 29 checks
-  passed with the release bars and nothing open (lock, frozen, rebuilt,
-  levels and faults not applicable).
-- `make release`: the hand-off package with its pad list and checksums
-  (`doc/release.rst`, `doc/handoff.rst`). With release 1.1.1 the package
-  gains the final database and DEF (`make release-1.0-database`, from run
-  26's rebuild, whose digests are release 1.0's); its other files and their
-  checksums are unchanged.
+## Earlier releases
 
-The lock is compared only from the project's own checkout, so both runs
-in the clean clone read it as not applicable; `signoff run
-signoff/bield.toml --only lock` passes on the same commit in the checkout.
-How the run was made, and what was kept between its two passes, is in
-`runs/22-make-signoff.rst`.
+Release 1.1.1 is release 1.0's own database (run 22, SHA-256
+`10b02f5c...`) with ECO 1 on the metal layers, built from spare cells in run
+26 (`doc/eco1.rst`). Its patches, scripts and make targets (`eco/`,
+`flow/eco1.tcl`, `flow/eco1_image.tcl`, `flow/cts_mirrored.txt`,
+`scripts/eco_cones.py`, `scripts/release_base.sh`,
+`scripts/cts_mirrored.tcl`, `scripts/layout_digest.py`,
+`signoff/bield_eco1.toml`) stay in the tree outside the build and CI. They
+run at commit 574903e, whose `make signoff THREADS=8` rebuilds release 1.0
+byte for byte (`make rebuild-compare`: 23 of 23 files equal run 22's) and
+ECO 1 on it, and whose `make release-eco1` packs release 1.1.1. Release 1.1
+(run 25) made the same change on a rebuild of release 1.0 whose base layers
+were not release 1.0's, and is withdrawn.
 
-Release 1.0 rebuilds and signs off from the commit of release 1.1.1: run
-26's first level is that rebuild, whose files from synthesis to the final
-database equal run 22's (**SIGNOFF PASS**, 28 checks, setup +0.077 ns,
-hold +0.029 ns, the figures of run 22). The package of release 1.0 stays
-run 22's.
-
-![Routed chip](doc/images/routed_run22.png)
-
-*Routed chip, run 22 (commit 12a645e, `make signoff`): the bank array in
-two columns around the logic spine, the read-data registers in the pin
-channels between the pairs of banks, the window table and the readout FIFO
-along the north edge, the keep-out at the south-east corner. The supply
-grid is left out of the picture.*
-
-## Rebuilds
-
-A rebuild of release 1.0 from the commit of release 1.1.1 gives run 22's
-files byte for byte, from synthesis to the final database and DEF, and the
-SPEF and GDS with only their time stamps different (`make
-rebuild-compare`, which `make signoff` runs: 23 of 23 in run 26). Up to
-release 1.1 it did not: every stage up to the spare cells repeated, but the
-clock tree stage's `optimize_mirroring` flips cells that tie on wire length
-in an order that follows the session's memory addresses (six runs of that
-stage on one input gave five databases, differing in up to six cells), and
-every later stage followed the flipped cells, so rebuilds moved setup by up
-to 0.1 ns either way (run 25: +0.096 against +0.077 ns, three cells
-flipped). The stage now sets every standard cell to the mirroring of run
-22's clock-tree database after `optimize_mirroring`
-(`flow/cts_mirrored.txt`, generated by `scripts/cts_mirrored.tcl`); in run
-26 it set two cells, and routing and the flow's ECO rounds then repeated
-run 22 exactly.
-
-What a rebuild does not reproduce: run 22's GDS and SPEF carry the time
-of their making (the merge writes no time stamps since), so the rebuilt GDS
-is another file with the same layout; and a change to a flow stage, a tool,
-the machine's libraries or the thread count (`THREADS=8`) can move any stage
-after it. `make rebuild-compare` then names the first stage that differs,
-and the ECO does not start, since its start must carry release 1.0's
-digest; release 1.0's package holds the database for that case
-(`doc/handoff.rst`, Starting a change). In the project's own files, the
-stage digests sort file names in the C locale.
+Release 1.0 is run 22, one `make signoff` on commit 12a645e: **SIGNOFF
+PASS** with 28 checks, and 29 with the release bars (`runs/22-make-signoff.rst`,
+`doc/release.rst`). Its package gained its final database and DEF with
+release 1.1.1.
 
 ## Design
 
@@ -167,63 +131,23 @@ macros, full scan, and is taken flat with its 90-pad ring.
 
 ## Status
 
-Every target of the requirements is met in run 22 (and in run 26, whose
-rebuild of release 1.0 equals run 22's files), and every own check
-passes: the spare distance, the timed final netlist (MBIST and scan at
-slow and fast), the memory faults on the final netlist, scan completeness,
-the four-state reset and the forwarded-clock margins. RTL freeze was
-declared with run 18, and the RTL is unchanged since. The outline is the
-frozen one (core 2,431 um, die 3,111 um).
-
-| Target | Limit | Measured in run 22 |
-|---|---|---|
-| Testbench on RTL | every run passes | 12 of 12 runs (17 of 17 items) |
-| Sustained readout | at least 333 hits per 1000 cycles | 386 |
-| Hits lost at full rate | 0 | 0 |
-| Bank load (accesses per 1000 cycles) | even | 155 to 157 on each bank |
-| Coverage | 90 % lines and branches | 98.7 % lines, 98.1 % branches |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 (86.7 %), 19 of 20 control |
-| Equivalent mutants (own, `make mutant-equiv`) | proved | 2 of 2 proved (CI on 12a645e); the third survivor, `check_pending` in the bank wrapper, proved since (CI on the head) |
-| MBIST with faulty memories (own) | the failing macro reported, pass once removed | 6 faults in 3 macros, each reported, on the RTL (CI) and on the final netlist (`make annotated-faults`) |
-| Gate-level simulation of every run, equivalence, crossings | pass | 24 of 24, 6 of 6, 18 of 18 |
-| RTL against the final netlist | pass | pass |
-| Size | about 30,000 instances | 31,633 logic cells |
-| Die area | 9,660,000 to 9,697,000 um2 | 9,678,321 um2 (3,111 um square) |
-| Utilization | 52 % at RTL freeze | 52.4 % placed, 55.0 % routed |
-| Setup, every mode and corner | not negative | +0.077 ns (func and mbist, slow) |
-| Hold, every mode and corner | not negative | +0.029 ns (shift, fast) |
-| Port skew | 0.5 ns (func), 1.2 ns (test) | pass, 0.95 ns at worst (test modes) |
-| Clock-pin slew | 150 ps at typical | 97 ps |
-| Slew, capacitance, fanout | within limits | pass |
-| Static IR drop | 1.6 % | 0.53 % at 87.7 mW (workload); MBIST load 59.8 mW, 0.49 % |
-| Decap | at least 3 % of the core | 3.10 % |
-| Spare cells (own) | about 1 %, every cell within 200 um | 588 cells in 98 groups (1.19 %), farthest cell 190 um |
-| Antenna, DRC, LVS | clean | clean; DRC 0 markers, LVS 26 of 26 |
-| Routing layers | signals on Metal1 to Metal5 | pass |
-| Scan shift through every chain (own, zero delay) | pass | pass, 20 chains of 285 to 308 flops, 6,034 flops |
-| Scan on the timed netlist (own) | pass at slow and fast | chain test passes; capture 0 of 46,000 compared bits differ at each corner |
-| MBIST on the timed netlist (own) | pass at slow and fast | pass at both |
-| Stuck-at coverage of the capture cycle (own, `make stuck-at`) | measured | 35.4 % for the 8 capture patterns, 76.8 % for 1,024 random patterns; no ATPG |
-| Scan completeness (own) | every flop on a chain, the rest listed | 6,034 of 6,132; the 98 off are spare flops |
-| Four-state reset (own) | no unknown control output | pass |
-| Forwarded-clock margins (own) | positive | setup 1.098 ns, hold 1.191 ns (slow) |
-| Protocol models | no error | both pass, 6.7 M and 11.2 M states (`make model`, e2c2275) |
+Every target of the requirements is met in run 27 (release 1.2), and every
+own check passes. The outline is the frozen one (core 2,431 um, die
+3,111 um).
 
 What stays open is listed in the hand-off note under Known limitations:
-there are no deterministic scan patterns, so stuck-at coverage stays at
-the random patterns' 76.8 %, the macros and the kit's I/O cells are black
-boxes to DRC and LVS, and the pads' own supplies are not analysed.
+there are no deterministic scan patterns, so stuck-at coverage stays at the
+random patterns' figure, the macros and the kit's I/O cells are black boxes
+to DRC and LVS, and the pads' own supplies are not analysed. The check of
+the table-pipeline order fails on release 1.1.1 only at `LINK_FIFO_DEPTH` 2,
+since eight FIFO places per link hold the whole catch-up. The proof of one
+equivalent mutant (`check_pending`) takes 18 to 33 minutes, of the 60 that
+the script allows.
 
-To rebuild release 1.0 from a clean checkout of its commit:
+To rebuild release 1.2 from a clean checkout of its commit:
 
     mkdir -p build && make signoff THREADS=8 && make release
     signoff run signoff/bield.toml --release --out build/signoff-release
-
-The same `make signoff` on the commit of release 1.1 (e77e040 or later)
-rebuilds release 1.0 and then release 1.1 on it; then:
-
-    make release-eco1
-    signoff run signoff/bield_eco1.toml --release --out build/signoff-release-eco1
 
 Short excerpts of the sign-off output are in the run records under `runs/`.
 
@@ -237,8 +161,8 @@ Short excerpts of the sign-off output are in the run records under `runs/`.
 | `constraints/` | SDC for the modes `func`, `mbist`, `shift` and `capture`, by clock and interface |
 | `flow/` | ORFS synthesis settings and the Tcl stages of the physical flow |
 | `scripts/` | CI sequence and own checks (floorplan rules, scan shift, timed netlist, memory faults, stuck-at coverage) |
-| `eco/` | revision 1.1: RTL and testbench patches, design file, make targets of the ECO |
-| `signoff/` | sign-off configuration of both levels, locked limits, open items |
+| `eco/` | ECO 1 of release 1.1.1 (patches, design file, make targets), outside the build and CI; runs at commit 574903e |
+| `signoff/` | sign-off configuration (`bield.toml`; `bield_eco1.toml` is release 1.1.1's ECO level), locked limits, open items |
 | `doc/` | specification, interface, floorplan, review table, testbench, scan, protocol models, integration notes, hand-off and release notes |
 | `runs/` | run table and records |
 
@@ -254,11 +178,13 @@ Icarus Verilog, g++ (CI installs Debian's `g++` when missing), KLayout and the I
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI sequence: sign-off of lock, design, bench, coverage and mutants; the release digest check on its small case, with its fault; the memory-fault MBIST run and the mutant proofs; the flow through global placement and scan stitching with its checks; early sign-off on the stitched database; the floorplan rules, the scan shift simulation and the stuck-at simulator's small case, each with its fault case |
+| `make test` | the CI sequence: sign-off of lock, design, bench, coverage and mutants; the repair's runs at `LINK_FIFO_DEPTH` 8 with their fault case; the memory-fault MBIST run and the mutant proofs; the flow through global placement and scan stitching with its checks; early sign-off on the stitched database; the floorplan rules, the scan shift simulation and the stuck-at simulator's small case, each with its fault case |
 | `make place` | synthesis through placement into `build/bield/` (stages rerun only when their inputs' content changes) |
 | `make model` | both protocol models, outside CI |
 | `make cases` | regenerate `tests/cases/` from the reference model |
-| `make signoff` | `make final` (every stage, the ECO rounds included), `make rebuild-compare`, the own layout checks, scan shift, four-state reset, forwarded-clock margins, hand-off views, the MBIST IR load, MBIST and scan on the timed final netlist and the whole sign-off run; then revision 1.1 on that database once its digest is release 1.0's (`make eco1`, `make eco1-base-fault`, `make eco1-checks`, the timed ECO netlist) and its whole sign-off; both record their figures in `runs/signoff.csv` |
+| `make signoff` | `make final` (every stage, the ECO rounds and the last pin repairs included), the own layout checks, scan shift, four-state reset, forwarded-clock margins, the `LINK_MASK` and SPI request slack, hand-off views, the MBIST IR load, MBIST and scan on the timed final netlist, stuck-at coverage and the whole sign-off run, which records its figures in `runs/signoff.csv` |
+| `make bench-depth` | `readout_room`, `latency_catchup` and `spi_reset` on a copy of the RTL with `LINK_FIFO_DEPTH` 8; `make bench-depth-fault` must see release 1.1.1's RTL fail them (`tests/cases/bench_depth/unrepaired.patch`, written by `make unrepaired-patch`) |
+| `make endpoint-slack` | worst setup and hold slack of the `LINK_MASK` and SPI request flops' `D` and `SCD` pins in every mode at both corners |
 | `make mbist-faults` | MBIST against stuck-at and coupling faults in the SRAM models, outside the sign-off bench |
 | `make mutant-equiv` | proofs that the three equivalent mutants are equivalent |
 | `make annotated-bench`, `annotated-scan`, `annotated-completeness` | MBIST, the scan chains and capture patterns on the final netlist with SDF at slow and fast, and the flops on the chains |
@@ -267,14 +193,5 @@ Icarus Verilog, g++ (CI installs Debian's `g++` when missing), KLayout and the I
 | `make release` | the hand-off package from the signed-off database, with the database, its DEF, the pad list and checksums (`doc/handoff.rst`) |
 | `make views` | hand-off views into `build/bield/views/`: GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty view for each corner |
 | `make routed-image` | the picture of the routed chip |
-| `make eco1-sources`, `eco1-bench` | the patched RTL and testbench of revision 1.1 under `build/eco1`, and its bench |
-| `make eco1` | revision 1.1: synthesis of the patched RTL, the cone plan (`scripts/eco_cones.py`), the ECO stage (`flow/eco1.tcl`) on release 1.0's own database and its GDS; `RELEASE10_DB` may name a package's `bield_top.odb` |
-| `make eco1-base` | copies `RELEASE10_DB` (default `build/bield/final.odb`) to `build/eco1/base/`, the ECO's start, only if its SHA-256 is release 1.0's (`eco/release-1.0.sha256`); `make eco1-base-fault` must see a copy with one cell flipped refused |
-| `make rebuild-compare` | each file of `build/bield`, synthesis to GDS, against run 22's digests (`eco/release-1.0-stages.sha256`); fails on any that differs |
-| `make eco1-checks` | the own checks of the ECO database: spares used and left, reset, forwarded-clock margins, views, MBIST IR load |
-| `make eco1-annotated-bench`, `-scan`, `-completeness` | MBIST and scan on the timed ECO netlist at slow and fast, and the flops on the chains |
-| `make eco1-image` | the picture of the nets that the ECO rerouted, over the chip |
-| `make release-eco1` | the package of revision 1.1 |
-| `make release-1.0-database` | adds the final database and DEF to release 1.0's package (`RELEASE10_PACKAGE`), each only with release 1.0's digest, its other files unchanged |
 
 `build/` may be a link to a folder elsewhere, and is never committed.
