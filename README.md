@@ -22,8 +22,9 @@ contents and the database that a next change starts from.
 
 Release 1.2 mends three defects that release 1.1.1 showed at its pins and
 one timing exception that covered more than its reason (design review,
-Release 1.2, F1 to F4). Each test below fails on release 1.1.1's RTL and
-passes on the repair.
+Release 1.2, F1 to F4). Each of the three new bench cases fails on release
+1.1.1's RTL and passes on the repair; the fourth item is checked by
+sign-off's timing, now with the `LINK_MASK` data timed.
 
 | | Defect in release 1.1.1 | Mend | Test |
 |---|---|---|---|
