@@ -540,7 +540,8 @@ readout sends nothing during a core reset and initialization, and
 ``ro_valid`` is low.
 
 After ``rst_n`` rises, a hit whose first nibble is sampled at the third link
-edge or later is received, and an SPI frame may start at once. A read of
+edge or later is received (the fourth when ``rst_n`` rises just before a link
+edge), and an SPI frame may start at once. A read of
 ``STATUS`` shows when the core is ready. The same holds 2 link cycles after a
 link reset ends and 2 core cycles after a core reset ends.
 
